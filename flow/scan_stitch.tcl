@@ -103,7 +103,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $output connect $previous
         }
     }
-    [$block findBTerm "$scan_out\[$chain\]"] connect $previous
+    # the port gets a buffer of its own, on a net of the port's name, as every other output has
+    set port_buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "$scan_out\[$chain\]"]
+    [$port_buffer findITerm Y] connect $port_net
+    [$block findBTerm "$scan_out\[$chain\]"] connect $port_net
+    $port_buffer setLocation {*}[[lindex $order end] getLocation]
+    $port_buffer setPlacementStatus PLACED
     puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     puts "scan chain $chain: [llength $order] flops"
 }
@@ -126,7 +133,8 @@ proc cluster_loads {loads tile_um fanout master_name prefix} {
         for {set start 0} {$start < [llength $members]} {incr start $fanout} {
             set name "${prefix}_[llength $buffers]"
             set buffer [odb::dbInst_create $::block $master $name]
-            set net [odb::dbNet_create $::block $name]
+            # the net takes a name of its own, since Verilog keeps nets and instances in one name space
+            set net [odb::dbNet_create $::block ${name}_net]
             set x_sum 0
             set y_sum 0
             set group [lrange $members $start [expr {$start + $fanout - 1}]]

@@ -38,7 +38,40 @@ if {$plain > 0} {
 }
 
 # scan outputs leave the tie cell here and get their chain's last flop after placement
+# the tie's buffer and any net left without a load go too: the written netlist names the port's net after the port,
+# and a buffer kept on a net of that name drives the port beside the chain's last flop
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set inputs {}
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $inputs] > 0 || [llength $drivers] != 1} {
+            return
+        }
+        set driver [lindex $drivers 0]
+        set master_name [[$driver getMaster] getName]
+        set upstream "NULL"
+        if {[string match BUF* $master_name]} {
+            set upstream [[$driver findITerm A] getNet]
+        } elseif {![string match TIE* $master_name]} {
+            return
+        }
+        puts "scan swap: removed [$driver getName] ($master_name) and net [$net getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    [$block findBTerm "$scan_out\[$chain\]"] disconnect
+    set bterm [$block findBTerm "$scan_out\[$chain\]"]
+    set net [$bterm getNet]
+    $bterm disconnect
+    remove_dangling $net
 }
 puts "scan swap: $swapped flops"

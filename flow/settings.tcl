@@ -58,6 +58,7 @@ set scan_flop_map {
 set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
+set scan_out_buffer BUFx4f_ASAP7_75t_L
 set scan_sync_inputs {rst_core_n rst_axi_n}
 set scan_enable_leaf_tile 12.0
 set scan_enable_leaf_fanout 32
