@@ -8,7 +8,8 @@ BACKEND_VIEWS := $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(BACKEND
 OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) taskset -c $(BACKEND_CPUS) \
     openroad -no_init -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts route eco fill final views signoff script-cases backend-force
+.PHONY: tree cts route eco fill final views signoff script-cases backend-force
+tree: $(BACKEND_DIR)/tree.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
@@ -34,7 +35,8 @@ $(BACKEND_DIR)/$(1).key: backend-force $(2)
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
 	$(OPENROAD_STAGE) flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
 endef
-$(eval $(call backend_stage,cts,$(BACKEND_DIR)/place.odb build/grade/done,$(BACKEND_DIR)/place.odb))
+$(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb build/grade/done,$(BACKEND_DIR)/place.odb))
+$(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
 $(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key))
 $(eval $(call backend_stage,fill,$(BACKEND_DIR)/eco.odb,$(BACKEND_DIR)/eco.key))
