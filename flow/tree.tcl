@@ -1,5 +1,8 @@
 source flow/settings.tcl
 set threads 6
+if {[info exists ::env(STAGE_THREADS)]} {
+    set threads $::env(STAGE_THREADS)
+}
 if {[info exists ::env(BACKEND_DIR)]} {
     set build_dir $::env(BACKEND_DIR)
 }

@@ -1,12 +1,17 @@
 BACKEND_DIR ?= build/flow
 BACKEND_THREADS := 6
 BACKEND_CPUS ?= 9-14
+# the router's stages take twelve threads, since detailed routing is most of the back end's time
+ROUTE_THREADS := 12
+ROUTE_CPUS ?= 3-14
+stage_threads = $(if $(filter route eco,$(1)),$(ROUTE_THREADS),$(BACKEND_THREADS))
+stage_cpus = $(if $(filter route eco,$(1)),$(ROUTE_CPUS),$(BACKEND_CPUS))
 BACKEND_SETUP := flow/settings.tcl $(wildcard constraints/*.sdc) build/grade/key
 BACKEND_SIGNOFF := signoff/calella.toml
 CHECK_DIR := build/checks
 BACKEND_VIEWS := $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(BACKEND_DIR)/calella_$(mode)_$(corner).lib))
-OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) taskset -c $(BACKEND_CPUS) \
-    openroad -no_init -threads $(BACKEND_THREADS) -exit
+OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) \
+    taskset -c $(call stage_cpus,$(1)) openroad -no_init -threads $(call stage_threads,$(1)) -exit
 
 .PHONY: tree cts route eco fill final views signoff script-cases backend-force
 tree: $(BACKEND_DIR)/tree.odb
@@ -29,13 +34,13 @@ endif
 define backend_stage
 $(BACKEND_DIR)/$(1).key: backend-force $(2)
 	@mkdir -p $$(@D)
-	@sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3) > $$@.new
+	@{ sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3); echo "threads $(call stage_threads,$(1))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
-	$(OPENROAD_STAGE) flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
+	$(call OPENROAD_STAGE,$(1)) flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
 endef
-$(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb build/grade/done,$(BACKEND_DIR)/place.odb))
+$(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/clock_balance.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/clock_balance.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
 $(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key))
