@@ -62,7 +62,7 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, goals), the four-state reset check, the flow through placement, the early sign-off run on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants, goals), the four-state reset check, the flow through placement, the early sign-off run on the placed database and the floorplan check |
 | `make bench` | the testbench through `signoff run --only design,bench` |
 | `make rates` | the workload at 384 and 512 entries |
 | `make model` | both Murphi models and their broken variants (outside CI, about 5 minutes) |
