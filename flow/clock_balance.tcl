@@ -44,7 +44,6 @@ proc mean_arrival {sinks} {
 
 # balance points: each tap's register buffer, each leaf buffer below it, and each clock gate with no gate below it
 set gate_points {}
-set free_points {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match ICG* $master_name]} {
@@ -69,6 +68,31 @@ foreach inst [$block getInsts] {
         set sinks [sinks_below $below]
         if {!$nested && [llength $sinks]} {
             dict set gate_points [$inst findITerm CLK] $sinks
+        } elseif {$nested} {
+            # a gate above other gates keeps its timing, and its own registers are balanced at their leaf buffers
+            set pending [list $below]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                set direct {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[dict exists $clock_sink_pins $iterm]} {
+                        lappend direct $iterm
+                    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+                            [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+                        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                if {[llength $direct] && $net ne $below} {
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            dict set gate_points [[$iterm getInst] findITerm A] $direct
+                        }
+                    }
+                }
+            }
         }
     }
 }
@@ -92,7 +116,7 @@ foreach tap_net $tap_nets {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet]
             }
         }
-        if {[llength $direct] && $net ne $tap_net} {
+        if {[llength $direct]} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     dict set leaves [[$iterm getInst] findITerm A] $direct
@@ -104,7 +128,7 @@ foreach tap_net $tap_nets {
         dict set tap_points [$tap findITerm A] $leaves
     }
 }
-puts "balance points: [dict size $tap_points] taps, [dict size $gate_points] last gates"
+puts "balance points: [dict size $tap_points] taps, [dict size $gate_points] last gates and leaves below other gates"
 
 # delay cells ahead of a pin: four-stage hold buffers for the bulk, and a plain buffer last so that the pin sees a
 # sharp edge; the delays are the slow corner's with the aged derate, at the load of the next cell

@@ -13,7 +13,7 @@ BACKEND_VIEWS := $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(BACKEND
 OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) \
     taskset -c $(call stage_cpus,$(1)) openroad -no_init -threads $(call stage_threads,$(1)) -exit
 
-.PHONY: tree cts route eco fill final views signoff script-cases backend-force
+.PHONY: tree cts route eco fill final views picture signoff script-cases backend-force
 tree: $(BACKEND_DIR)/tree.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -47,6 +47,12 @@ $(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.ke
 $(eval $(call backend_stage,fill,$(BACKEND_DIR)/eco.odb,$(BACKEND_DIR)/eco.key))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/fill.odb,$(BACKEND_DIR)/fill.key))
 
+
+# layout picture of the final database
+picture: $(BACKEND_DIR)/final.png
+$(BACKEND_DIR)/final.png: $(BACKEND_DIR)/final.odb
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BACKEND_DIR)/final.def -rd image_file=$@ \
+	    -rd width=1500 -rd height=1010 -rd lef_files="$(FLOW_LEFS)"
 
 # Liberty views, one session each
 $(BACKEND_DIR)/calella_%.lib: $(BACKEND_DIR)/final.odb
