@@ -6,10 +6,9 @@ die-to-die adapter on its west edge and the eight homes on its north and south e
 on its east edge. The signals and the rules at the ports are specified in the Interface page. The chip must also
 provide the clocks, resets, credits and power described here.
 
-Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The flow derives the outline from the synthesized
-netlist at 52 % utilization and 1.5:1. In run r01 the core is 237.33 by 158.22 um, and the die adds 1.62 um on the west
-and east sides and 1.08 um on the north and south sides, for 240.57 by 160.38 um. Run r03, on later RTL, has a core of
-243.00 by 162.00 um. The outline in the hand-off LEF is the one to plan with.
+Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline is fixed at RTL freeze: the die is
+242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
+east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
 Clocks
 ------

@@ -484,11 +484,32 @@ new-request queues 8 x 32 x 10 = 2,560, the arrival times of the response queues
 write buffers 4 x 2 x (128 + 7) = 1,080. The flop count and the chain length are above the budgets of the design
 review (R9), and no smaller accepted size is left to recover them.
 
-The outline is derived from the synthesized netlist. Cells after the scan swap and macros take 15,487 + 4,007 =
-19,494 um2, which at 52 % gives a core of 37,490 um2. At 1.5:1, rounded up to whole row pairs, that is 237.33 by
-158.22 um (51.9 % in r01). Placement and repair raise the utilization to 56.1 % in r02 and 55.4 % in r03, which leaves
-room for the clock tree, hold repair and routing. The flow derives the outline again from every netlist, so the timing
-changes of r03 moved it to 243.00 by 162.00 um. The outline is meant to stay fixed from RTL freeze, and the flow does not yet hold it. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a94c515. From freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded with it. The outline is derived from the frozen netlist and is kept from here on. The
+figures below are those of the floorplan stage of run r05 (the frozen RTL, 104,226 cells and 22,346 flops after
+synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 15,723.5 um2 (14,094.5 um2 synthesized, 1,629.0 um2 added by the scan swap)
+   * - macros, 13
+     - 4,006.9 um2
+   * - core at 52 % and 1.5:1, whole row pairs
+     - 238.95 by 159.30 um (38,064.7 um2, 51.8 %)
+   * - die, with 1.62 um west and east and 1.08 um north and south
+     - 242.19 by 161.46 um
+   * - die area (die_area_um2)
+     - 39,104.0
+
+Placement and repair raise the utilization to about 56 % (r04), which leaves room for the clock tree, hold repair and
+routing. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Floorplan
 ---------

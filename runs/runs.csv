@@ -14,3 +14,7 @@ r04,031f554,synth,384,104226,22346,898,,,,,,,,,RTL of a94c515; make place in a c
 r04,031f554,floorplan,384,104226,22346,898,15724,238.95x159.30,51.8,,,,,,cell area after the scan swap; 4007 um2 of macros on top
 r04,031f554,place,384,115504,22346,898,17161,238.95x159.30,56.1,5.2,0.0,-17.0,0,not run,SS aged; placement parasitics; scan_en low; ideal clocks at 40 ps; early sign-off and floorplan check pass
 r04,031f554,place global route,384,115504,22346,898,17161,238.95x159.30,56.1,-38.3,-7544,-16.9,0,not run,same database with global-routing parasitics
+r05,782e3c8,synth,384,104226,22346,898,,,,,,,,,RTL of a94c515 (frozen); same netlist as r04
+r05,782e3c8,floorplan,384,104226,22346,898,15724,238.95x159.30,51.8,,,,,,frozen outline: die 242.19x161.46 um; 4007 um2 of macros on top
+r05,782e3c8,place,384,115320,22346,898,17148,238.95x159.30,56.0,1.8,0.0,-19.3,0,not run,scan_out buffered from the last flop; tie buffers removed; scan flush passes on place.odb
+r05,782e3c8,place global route,384,115320,22346,898,17148,238.95x159.30,56.0,-36.5,-3217,-18.7,0,not run,same database with global-routing parasitics; 939086 um of wire

@@ -29,7 +29,7 @@ routing, GDS and a whole sign-off run have not been completed yet.
 | max transition | 70 ps data, 45 ps clock | not yet measured after the tree | |
 | clock nets above the leaves on M6 and M7 | no segment below M6 | not yet routed | `scripts/clock_layers` is ready |
 | SLVT share | at most 25 % of cells | 0.26 % (311 of 120,034) | run r03 (RTL 5d8a250) |
-| outline | 1.5:1 at 52 % starting utilization | core 238.95 x 159.30 um, 51.8 % | run r04 floorplan (commit 031f554) |
+| outline | 1.5:1 at 52 % starting utilization | core 238.95 x 159.30 um, 51.8 %; die 242.19 x 161.46 um, fixed at RTL freeze | run r05 floorplan (commit 782e3c8) |
 | pin edges | link west, homes 0-3 north and 4-7 south in order, AXI and clocks east | as specified | `scripts/check_floorplan` on run r04 (commit 031f554) |
 | scan | 8 chains, with clock gating | 8 chains of 2,793 or 2,794 flops, 898 clock gates | run r04 (commit 031f554) |
 | static IR drop | at most 2 % per rail | not yet measured | |
@@ -51,7 +51,8 @@ Macro timing rests on typical-only views, so every slack figure is an estimate.
 - The flow constraints give `scan_en` a multicycle of nine core cycles. Its proof is the shift modes' sign-off timing
   of the same paths at 10 ns, which has not run on a routed database yet.
 - Mutants are under the bar (listed in `signoff/pending` with the figure and survivors).
-- RTL freeze has not been declared. The outline is taken from each measured netlist until it is.
+- The RTL is frozen at commit a94c515 (see the specification's RTL freeze section). The outline it gives is a die of
+  242.19 by 161.46 um (39,104.0 um2), which `scripts/check_floorplan` now holds.
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Using the repository
