@@ -146,6 +146,21 @@ package calella_home_pkg;
       reserved_to_send += reserved_count;
     endfunction
 
+    // the held response for one entry goes out next, ahead of the others
+    function void release_entry(int entry);
+      foreach (responses[i])
+        if (responses[i].entry == entry) begin
+          response_t response;
+          response = responses[i];
+          responses.delete(i);
+          response.due = now;
+          responses.push_front(response);
+          pass_responses++;
+          return;
+        end
+      report_error($sformatf("home %0d holds no request with entry %0d", index, entry));
+    endfunction
+
     function bit idle();
       return responses.size() == 0 && shared_returns.size() == 0 && reserved_returns.size() == 0 &&
              (hold_shared || shared_to_send == 0) && (hold_reserved || reserved_to_send == 0);

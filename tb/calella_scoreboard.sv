@@ -60,6 +60,10 @@ package calella_scoreboard_pkg;
     int admission_order[$];
     int resolved_entry[int];
     int previous_bank;
+    bit same_bank_allowed[int];
+
+    // entries given to the requests that a test follows, -1 until the first dispatch
+    int followed_entry[int];
 
     // events seen at the ports since the last core reset
     longint count[COUNTERS];
@@ -104,6 +108,8 @@ package calella_scoreboard_pkg;
       admission_order.delete();
       resolved_entry.delete();
       previous_bank = -1;
+      same_bank_allowed.delete();
+      followed_entry.delete();
       foreach (count[c]) begin
         count[c] = 0;
         foreach (history[c][i])
@@ -264,6 +270,8 @@ package calella_scoreboard_pkg;
           if (requests[serial].expected_reserved >= 0 && requests[serial].expected_reserved != int'(reserved))
             report_error($sformatf("request %0d first sent with reserved %0d, expected %0d", serial, reserved,
                                    requests[serial].expected_reserved));
+          if (followed_entry.exists(serial))
+            followed_entry[serial] = entry;
           resolved_entry[serial] = entry;
           check_allocation_order();
         end
@@ -414,7 +422,7 @@ package calella_scoreboard_pkg;
       retry_order[home].delete(position);
     endfunction
 
-    // successive allocations never share a bank
+    // successive allocations never share a bank, except where a test has freed entries of one bank alone
     function void check_allocation_order();
       while (admission_order.size() > 0 && resolved_entry.exists(admission_order[0])) begin
         int serial;
@@ -423,11 +431,12 @@ package calella_scoreboard_pkg;
         entry = resolved_entry[serial];
         resolved_entry.delete(serial);
         if (entry >= 0) begin
-          if (entry_bank(entry) == previous_bank)
+          if (entry_bank(entry) == previous_bank && !same_bank_allowed.exists(serial))
             report_error($sformatf("request %0d took entry %0d in bank %0d, the bank of the allocation before",
                                    serial, entry, previous_bank));
           previous_bank = entry_bank(entry);
         end
+        same_bank_allowed.delete(serial);
       end
     endfunction
 

@@ -619,6 +619,8 @@ module calella_tb;
         test_waiting();
         next_test();
         test_home_order();
+        next_test();
+        test_reserved_stack();
       end
       "bank_conflict": begin
         test_bank_conflict();
@@ -632,7 +634,11 @@ module calella_tb;
         next_test();
         test_saturation_race();
       end
-      "capacity": test_capacity(0);
+      "capacity": begin
+        test_capacity(0);
+        next_test();
+        test_free_churn();
+      end
       "contention": test_capacity(1);
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

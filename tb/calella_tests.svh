@@ -1431,7 +1431,9 @@
   endtask
 
   // A source cleared by an admission while the sweep samples its saturated age must not keep the saturation into its
-  // next starvation. Admissions two cycles apart meet the sweep, one source a cycle, at every offset.
+  // next starvation. Admissions two cycles apart meet the sweep at two neighbouring sources only, which the ports do
+  // not show. The wait after the first rejections puts that meeting on sources 28 and 29 at the RTL of a94c515, where
+  // 400 cycles put it on sources 60 and 61.
   task automatic test_saturation_race();
     int serial;
     logic [31:0] baseline;
@@ -1451,7 +1453,7 @@
     for (int source = 0; source < SOURCES - 1; source++)
       send_expect(source, 5, CAUSE_SOURCE_QUOTA, -1, serial);
     wait_outcome(serial, "first rejections");
-    step(32768 + 400);
+    step(32768 + 432);
 
     // admissions clear the counts, two cycles apart
     configure(REG_SOURCE_QUOTA, 1);
@@ -1488,10 +1490,11 @@
     check_home_credits("saturation race");
   endtask
 
-  // Retries of home 7's 32 entries read one bank in every cycle, so two new writes of that bank wait in its write
-  // buffer, the younger one the only request of home 0. When the bank falls idle the older write retires first, and
-  // home 0's request must not be sent before its own write has retired. Which allocation meets the bank is not known,
-  // so the request of home 0 takes each of four places in turn.
+  // Retries of one home's 32 entries read one bank in every cycle, so two new writes of that bank wait in its write
+  // buffer, the younger one the only request of another home. When the bank falls idle the older write retires first,
+  // and that request must not be sent before its own write has retired. Which allocation meets the bank is not known,
+  // so the lone request takes each of four places in turn. Homes 7 and 0 take each role, since the head of each home
+  // checks the buffer on its own.
   task automatic test_write_buffer_order();
     int serial;
     watchdog_cycles = now + 40000;
@@ -1502,20 +1505,27 @@
     end
     homes[5].shared_total = 0;
     homes[5].hold_shared = 1;
-    homes[7].shared_total = 16;
-    homes[7].latency = 1;
+    foreach (homes[h])
+      if (h == 0 || h == 7) begin
+        homes[h].shared_total = 16;
+        homes[h].latency = 1;
+      end
     bring_up();
     configure(REG_RETRY_LIMIT, 0);
 
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 16; trial++) begin
       int other;
-      homes[7].hold_responses = 1;
-      homes[7].retry_mode = RETRY_COUNT;
-      homes[7].retry_budget = 64;
+      int reader;
+      int writer;
+      reader = trial < 8 ? 7 : 0;
+      writer = 7 - reader;
+      homes[reader].hold_responses = 1;
+      homes[reader].retry_mode = RETRY_COUNT;
+      homes[reader].retry_budget = 64;
       other = 0;
       for (int i = 0; i < 128; i++) begin
         if (i % 4 == trial % 4)
-          void'(link.send(i % SOURCES, 7));
+          void'(link.send(i % SOURCES, reader));
         else begin
           void'(link.send(i % SOURCES, other < 4 ? 1 + other : 6));
           other = (other + 1) % 5;
@@ -1525,13 +1535,13 @@
       step(30);
 
       // the retries start, and the eight new requests meet them
-      homes[7].hold_responses = 0;
+      homes[reader].hold_responses = 0;
       step(12);
       for (int i = 0; i < 8; i++) begin
-        void'(link.send(40 + i, i == 4 + (trial / 2) % 4 ? 0 : 5));
+        void'(link.send(40 + i, i == 4 + (trial / 2) % 4 ? writer : 5));
         step();
       end
-      settle(7, "home 7 retries and the new requests");
+      settle(7, $sformatf("home %0d retries and the new requests", reader));
       homes[5].grant(7, 0);
       homes[5].pass_shared = 7;
       settle(0, "home 5 requests");
@@ -1562,3 +1572,221 @@
         return 0;
     return 1;
   endfunction
+
+  // With every entry held but one row in each group of one bank, requests back to back take exactly those entries.
+  // Each allocation empties the lowest group that has a free row, and the allocations come from the one bank in
+  // consecutive cycles. The wanted entries are brought to the homes by releasing other held entries and
+  // refilling them, then released alone.
+  task automatic test_free_churn();
+    int filler;
+    int target[HOMES];
+    int held;
+    int burst_serials[BANKS][$];
+    int burst_wanted[BANKS][$];
+    watchdog_cycles = now + 60000;
+    foreach (homes[h]) begin
+      homes[h].latency = 2;
+      homes[h].shared_total = RESPONSE_SLOTS;
+      homes[h].reserved_total = 1;
+    end
+    bring_up();
+
+    // every entry held, sixteen of each home at the home and the rest queued
+    foreach (homes[h])
+      homes[h].hold_responses = 1;
+    filler = 0;
+    held = 0;
+    foreach (target[h])
+      target[h] = RESPONSE_SLOTS + queue_depth(registers.entries);
+    fill(target, held, registers.entries, filler);
+    if (scoreboard.outstanding() != registers.entries)
+      report_error($sformatf("free churn: %0d requests held, %0d entries built", scoreboard.outstanding(),
+                             registers.entries));
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int wanted[$];
+      int wanted_home[$];
+      int serial;
+
+      // the sixth row of every group of the bank
+      for (int group = 0; group < registers.entries / 32; group++)
+        wanted.push_back(32 * group + 20 + bank);
+      churn_until_held(wanted, filler);
+
+      // release the wanted entries alone and let each home send its next queued request in the freed slot
+      foreach (wanted[i]) begin
+        wanted_home.push_back(scoreboard.entry_outstanding[wanted[i]]);
+        homes[wanted_home[i]].release_entry(wanted[i]);
+      end
+      wait_slots_refilled($sformatf("free churn bank %0d", bank));
+
+      // one request back to back for each freed entry, to the home that freed it
+      foreach (wanted_home[i]) begin
+        send_expect(2 + filler, wanted_home[i], EXPECT_ADMITTED, 0, serial);
+        filler = (filler + 1) % 56;
+        scoreboard.same_bank_allowed[serial] = 1;
+        scoreboard.followed_entry[serial] = -1;
+        burst_serials[bank].push_back(serial);
+      end
+      burst_wanted[bank] = wanted;
+      while (link.pending.size() > 0)
+        step();
+      step(20);
+      if (scoreboard.outstanding() != registers.entries)
+        report_error($sformatf("free churn bank %0d: %0d requests held after the refill, %0d entries built", bank,
+                               scoreboard.outstanding(), registers.entries));
+    end
+
+    foreach (homes[h])
+      homes[h].hold_responses = 0;
+    drain("free churn");
+
+    // every burst took the entries that were freed for it
+    foreach (burst_serials[bank]) begin
+      int taken[$];
+      foreach (burst_serials[bank][i])
+        taken.push_back(scoreboard.followed_entry[burst_serials[bank][i]]);
+      taken.sort();
+      burst_wanted[bank].sort();
+      if (!same_order(taken, burst_wanted[bank]))
+        report_error($sformatf("free churn bank %0d: the refill took entries %p, %p were free", bank, taken,
+                               burst_wanted[bank]));
+    end
+    check_counters("free churn");
+    check_home_credits("free churn");
+  endtask
+
+  // Homes with a queued request release held entries that are not wanted, at most one a bank, and new requests to
+  // those homes refill them. The queued requests then take the freed slots and show their entries, until every wanted
+  // entry is at a home. The refills take the freed entries, each in another bank, so only a lone refill may repeat
+  // the bank of the allocation before.
+  task automatic churn_until_held(int wanted[$], inout int filler);
+    for (int round = 0; round < 8 * queue_depth(registers.entries); round++) begin
+      int released[$];
+      bit missing;
+      bit queued[HOMES];
+      bit bank_used[BANKS];
+      int serial;
+      missing = 0;
+      foreach (wanted[i])
+        if (scoreboard.entry_outstanding[wanted[i]] < 0)
+          missing = 1;
+      if (!missing)
+        return;
+
+      foreach (queued[h])
+        queued[h] = 0;
+      foreach (scoreboard.requests[s])
+        if (scoreboard.requests[s].state == REQUEST_SENT)
+          queued[scoreboard.requests[s].home] = 1;
+      foreach (bank_used[b])
+        bank_used[b] = 0;
+      for (int step_home = 0; step_home < HOMES; step_home++) begin
+        int h;
+        h = (round + step_home) % HOMES;
+        if (queued[h])
+          for (int e = 0; e < registers.entries; e++)
+            if (scoreboard.entry_outstanding[e] == h && !bank_used[entry_bank(e)] && !contains(wanted, e)) begin
+              homes[h].release_entry(e);
+              released.push_back(h);
+              bank_used[entry_bank(e)] = 1;
+              break;
+            end
+      end
+      if (released.size() == 0)
+        break;
+      wait_slots_refilled("free churn");
+
+      foreach (released[i]) begin
+        send_expect(2 + filler, released[i], EXPECT_ADMITTED, 0, serial);
+        filler = (filler + 1) % 56;
+        if (released.size() == 1)
+          scoreboard.same_bank_allowed[serial] = 1;
+      end
+      while (link.pending.size() > 0)
+        step();
+      step(4);
+    end
+    report_error("free churn: the wanted entries never reached the homes together");
+  endtask
+
+  // every released response is out and each home again holds all its slots
+  task automatic wait_slots_refilled(string what, int limit = 400);
+    bit done;
+    done = 0;
+    while (!done && limit > 0) begin
+      done = 1;
+      foreach (homes[h])
+        if (homes[h].pass_responses > 0 || homes[h].outstanding() != RESPONSE_SLOTS)
+          done = 0;
+      step();
+      limit--;
+    end
+    if (!done)
+      report_error($sformatf("%s: released slots not refilled", what));
+    step(8);
+  endtask
+
+  function automatic bit contains(int list[$], int value);
+    foreach (list[i])
+      if (list[i] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  // A reserved request goes in at the head of its home's queue, so the reserved request that was the head is stored at
+  // the place behind it. Eight in a row, while the home's response slots are full, store seven. The home quota
+  // starves eight sources and admits the queued requests that move the head, seven places back in each round, so that
+  // the rounds at home 0 store a reserved request at every place of its queue. Every other home has one round.
+  task automatic test_reserved_stack();
+    int depth;
+    int fillers;
+    int serial;
+    logic [31:0] baseline;
+    watchdog_cycles = now + 60000;
+    foreach (homes[h]) begin
+      homes[h].latency = 2;
+      homes[h].shared_total = RESPONSE_SLOTS;
+      homes[h].reserved_total = MAX_RESERVED_CREDITS;
+    end
+    bring_up();
+    depth = queue_depth(registers.entries);
+    fillers = depth - 7;
+    configure(REG_HOME_QUOTA, fillers);
+    configure(REG_STARVE_THRESHOLD, 1);
+    configure(REG_INFLIGHT_WINDOW, 4000);
+
+    for (int round = 0; round < (depth + 6) / 7 + HOMES - 1; round++) begin
+      int home;
+      home = round < (depth + 6) / 7 ? 0 : round - (depth + 6) / 7 + 1;
+
+      // response slots full and the rest queued, up to the home quota
+      homes[home].hold_responses = 1;
+      for (int i = 0; i < fillers; i++)
+        send_expect(i, home, EXPECT_ADMITTED, 0, serial);
+      while (link.pending.size() > 0 || homes[home].outstanding() < RESPONSE_SLOTS)
+        step();
+      step(10);
+
+      // eight sources over the quota get reservations, then send their requests back to back
+      read_counter(COUNT_RESERVED, baseline);
+      for (int source = SOURCES - 8; source < SOURCES; source++)
+        send_expect(source, home, CAUSE_HOME_QUOTA, -1, serial);
+      wait_outcome(serial, $sformatf("reserved stack at home %0d", home));
+      wait_counter(COUNT_RESERVED, baseline + 8, $sformatf("reserved stack at home %0d", home), 3000);
+      for (int source = SOURCES - 8; source < SOURCES; source++)
+        send_expect(source, home, EXPECT_ADMITTED, 1, serial);
+      while (link.pending.size() > 0)
+        step();
+      step(20);
+
+      homes[home].hold_responses = 0;
+      drain($sformatf("reserved stack at home %0d", home));
+      wait_credits();
+    end
+
+    configure(REG_HOME_QUOTA, MAX_HOME_QUOTA);
+    wait_reservations();
+    check_counters("reserved stack");
+    check_home_credits("reserved stack");
+  endtask
