@@ -55,18 +55,20 @@ while {[llength $pending]} {
 }
 puts "scan enable tree: $scan_enable_nets nets held"
 
-# setup, then hold with scan_en free so that shift paths into gated branches are repaired too
+# setup, then hold, with scan_en low as the func mode holds it
+# the hold checks at the scan inputs stay with scan_en low, so the shift paths are repaired as well, while the false
+# hold checks from scan_en against distant axi_clk edges drop out
 # hold buffers may go onto paths that already fail setup, because a hold miss cannot be recovered by a slower clock
+set_case_analysis 0 [get_ports scan_en]
 set cts_setup_margin 20
 # repair works on the worst endpoint for a bounded number of moves, since the failing paths need logic changes that
 # sizing cannot give and one pass over them at this size runs for hours
 set setup_tns_percent 0
 set setup_iterations 60
-set cts_hold_margin 15
-# hold repair stops at a buffer budget, because the skew between gated and free branches leaves thousands of
-# endpoints that buffers cannot mend before the tree is balanced; the resizer ends that with RSZ-0060, which is
-# caught so that the buffers placed so far are kept
-set hold_buffer_percent 5
+# about half of the 22,000 chain links miss hold by a few picoseconds at FF, so the budget allows a buffer on each;
+# the resizer ends at the budget with RSZ-0060, which is caught so that the buffers placed so far are kept
+set cts_hold_margin 5
+set hold_buffer_percent 20
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $setup_tns_percent -max_iterations $setup_iterations -verbose
 if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent \
         -allow_setup_violations -verbose} message]} {
@@ -79,14 +81,14 @@ estimate_parasitics -placement
 set report [open $build_dir/cts.txt w]
 puts $report "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $report "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-puts $report "hold_scan_free_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-set_case_analysis 0 [get_ports scan_en]
 puts $report "hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $report "hold_violations [sta::endpoint_violation_count min]"
 unset_case_analysis [get_ports scan_en]
+puts $report "hold_scan_free_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $report "clock_tree_cells [llength $clock_tree_cells]"
 puts $report "instances [llength [$block getInsts]]"
 close $report
-report_clock_skew -setup
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
