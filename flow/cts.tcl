@@ -36,14 +36,14 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
-# the scan enable tree stays as placement built it
-# sign-off holds scan_en constant in every mode, so its own paths are timed only here, where it is left free for the
-# shift paths, and a false hold check from it against distant axi_clk edges would otherwise draw delay buffers
-set pending [list [[$block findBTerm scan_en] getNet]]
+# electrical repair, the scan enable tree included
+# placement kept that tree as built, since repair_design stalled on it while it was one net; as a tree of leaf and
+# branch buffers it left 2.5 ns of transition at the branch inputs and about 150 ps at the leaves
 set scan_enable_nets 0
+set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
-    $net setDoNotTouch 1
+    $net setDoNotTouch 0
     incr scan_enable_nets
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -53,7 +53,9 @@ while {[llength $pending]} {
         }
     }
 }
-puts "scan enable tree: $scan_enable_nets nets held"
+puts "scan enable tree: $scan_enable_nets nets"
+repair_design -max_utilization $place_max_utilization
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # setup, then hold, with scan_en low as the func mode holds it
 # the hold checks at the scan inputs stay with scan_en low, so the shift paths are repaired as well, while the false

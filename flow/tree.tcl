@@ -220,8 +220,22 @@ foreach iterm $flop_sinks {
             }
         }
         $iterm connect [lindex $best 1]
-        set axi_clock_net [[[$iterm getInst] findITerm GCLK] getNet]
         puts "$axi_clock_gate clocked from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] um away"
+
+        # a root buffer beside the gate drives its tree, since the gate alone gave 86 ps of transition there
+        set gate [$iterm getInst]
+        set gate_output [$gate findITerm GCLK]
+        set axi_clock_net [$gate_output getNet]
+        $gate_output disconnect
+        set gate_net [odb::dbNet_create $block clock_axi_gate_net]
+        $gate_net setSigType CLOCK
+        $gate_output connect $gate_net
+        set root [odb::dbInst_create $block $repeater_master clock_axi_root]
+        [$root findITerm A] connect $gate_net
+        [$root findITerm Y] connect $axi_clock_net
+        $root setLocation {*}[$gate getLocation]
+        $root setPlacementStatus PLACED
+        lappend clock_repeaters $root
         continue
     }
     set column [expr {[dict exists $register_clock_pins $iterm] ? 2 : 3}]
@@ -281,7 +295,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
-# macro clock pins join the nearest leaf net of the free-running tree, never one behind a clock gate
+# macro clock pins
+# each macro gets a buffer of its own beside its clock pins, fed from the input of the nearest leaf buffer of the
+# free-running tree, because a macro pin hung on a leaf net stretched that net and left its registers' clock
+# transition at up to 144 ps
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
@@ -302,13 +319,26 @@ while {[llength $pending]} {
             lappend pending [[$inst findITerm Y] getNet]
         }
     }
-    set driver [$net getFirstOutput]
-    if {$leaf && $driver ne "NULL"} {
-        lappend leaf_drivers [list {*}[iterm_location $driver] $net]
+    foreach iterm [$net getITerms] {
+        if {$leaf && [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_drivers [list {*}[iterm_location $iterm] [[[$iterm getInst] findITerm A] getNet]]
+        }
     }
 }
+set macro_pins {}
 foreach iterm $macro_clock_pins {
-    lassign [iterm_location $iterm] x y
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set macro_clock_master [$db findMaster BUFx8_ASAP7_75t_L]
+set index 0
+dict for {macro pins} $macro_pins {
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
     set best {}
     foreach leaf $leaf_drivers {
         lassign $leaf leaf_x leaf_y net
@@ -317,9 +347,20 @@ foreach iterm $macro_clock_pins {
             set best [list $distance $net]
         }
     }
-    $iterm connect [lindex $best 1]
-    puts "macro [[$iterm getInst] getName] clocked from [[lindex $best 1] getName]"
+    lassign [clear_point $x $y] buffer_x buffer_y
+    set buffer [odb::dbInst_create $block $macro_clock_master clock_macro_$index]
+    [$buffer findITerm A] connect [lindex $best 1]
+    set net [odb::dbNet_create $block clock_macro_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {round(($buffer_x - $repeater_width / 2) * $dbu)}] \
+        [expr {round(($buffer_y - $repeater_height / 2) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts "macro $macro clocked by clock_macro_$index from [[lindex $best 1] getName]"
+    incr index
 }
-
 
 source flow/clock_balance.tcl
