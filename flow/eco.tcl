@@ -24,6 +24,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# scan_en low, as after the tree, so that the false hold checks from it against distant axi_clk edges stay out
+set_case_analysis 0 [get_ports scan_en]
+
 # parasitics extracted from the routed layout with the kit's rules, as sign-off extracts them
 define_process_corner -ext_model_index 0 max
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -46,8 +49,8 @@ set eco_setup_margin 5
 set setup_tns_percent 0
 set setup_iterations 60
 set eco_hold_margin 5
-# bounded by a buffer budget, as after the tree, until the gated branches are balanced
-set hold_buffer_percent 3
+# bounded by a buffer budget, as after the tree
+set hold_buffer_percent 5
 proc cell_states {} {
     set states {}
     foreach inst [$::block getInsts] {
