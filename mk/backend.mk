@@ -68,6 +68,8 @@ signoff: final views
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(BACKEND_DIR)/final.odb $(CHECK_DIR) || status=1; \
 	taskset -c $(BACKEND_CPUS) scripts/slvt_share $(BACKEND_DIR)/final.odb || status=1; \
 	taskset -c $(BACKEND_CPUS) scripts/scan_flush $(BACKEND_DIR)/final.odb $(CHECK_DIR)/scan_flush || status=1; \
+	taskset -c $(BACKEND_CPUS) scripts/check_floorplan $(BACKEND_DIR)/final.odb $(CHECK_DIR)/check_floorplan || status=1; \
+	scripts/xcheck || status=1; \
 	exit $$status
 
 # bad inputs: each case under tests/cases/CHECK/ turns the final database into one that CHECK must fail, with the
