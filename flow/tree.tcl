@@ -283,11 +283,21 @@ puts "clock tree roots: [llength $tap_nets] taps for registers and as many for g
     [expr {[llength $clock_nets] - 2 * [llength $tap_nets]}] gated nets"
 
 # leaf trees
+# the gate taps get clusters of four, since a clock gate's clock pin loads the net like four or five flops, and
+# clusters of twelve gates left up to 94 ps of transition there
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# small clusters keep each leaf net under the 45 ps clock transition, which clusters of 20 over 40 um broke by up to 40 ps
+set gate_cluster_size 4
+set gate_cluster_diameter 20
+clock_tree_synthesis -clk_nets [lmap net $gate_tap_nets {$net getName}] \
+    -root_buf $clock_repeater -buf_list $clock_tree_buffers \
+    -sink_clustering_enable -sink_clustering_size $gate_cluster_size \
+    -sink_clustering_max_diameter $gate_cluster_diameter -apply_ndr none
+# clusters of twelve flops keep each leaf net under the 45 ps clock transition, which clusters of 20 over 40 um broke
+# by up to 40 ps
 set clock_cluster_size 12
 set clock_cluster_diameter 25
-clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
+set register_nets [lmap net $clock_nets {expr {$net in $gate_tap_nets ? [continue] : [$net getName]}}]
+clock_tree_synthesis -clk_nets $register_nets \
     -root_buf $clock_repeater -buf_list $clock_tree_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
@@ -296,7 +306,7 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # macro clock pins
-# each macro gets a buffer of its own beside its clock pins, fed from the input of the nearest leaf buffer of the
+# each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest leaf buffer of the
 # free-running tree, because a macro pin hung on a leaf net stretched that net and left its registers' clock
 # transition at up to 144 ps
 set register_clock_pins {}
@@ -325,20 +335,15 @@ while {[llength $pending]} {
         }
     }
 }
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-set macro_clock_master [$db findMaster BUFx8_ASAP7_75t_L]
+# a macro clock pin loads like 50 flops, so each pin has a buffer of its own
+set macro_clock_master [$db findMaster BUFx12_ASAP7_75t_L]
 set index 0
-dict for {macro pins} $macro_pins {
-    set x 0.0
-    set y 0.0
-    foreach iterm $pins {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
-    }
+foreach iterm $macro_clock_pins {
+    set macro [[$iterm getInst] getName]
+    set pins [list $iterm]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set best {}
     foreach leaf $leaf_drivers {
         lassign $leaf leaf_x leaf_y net
