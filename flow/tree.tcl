@@ -283,21 +283,13 @@ puts "clock tree roots: [llength $tap_nets] taps for registers and as many for g
     [expr {[llength $clock_nets] - 2 * [llength $tap_nets]}] gated nets"
 
 # leaf trees
-# the gate taps get clusters of four, since a clock gate's clock pin loads the net like four or five flops, and
-# clusters of twelve gates left up to 94 ps of transition there
+# clusters of six keep a net of clock gates under the 45 ps clock transition, since a gate's clock pin loads it like
+# four or five flops; clusters of twelve left up to 94 ps there, and a second tree-builder call for the gate taps
+# alone stops in its characterization (CTS-0065)
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set gate_cluster_size 4
-set gate_cluster_diameter 20
-clock_tree_synthesis -clk_nets [lmap net $gate_tap_nets {$net getName}] \
-    -root_buf $clock_repeater -buf_list $clock_tree_buffers \
-    -sink_clustering_enable -sink_clustering_size $gate_cluster_size \
-    -sink_clustering_max_diameter $gate_cluster_diameter -apply_ndr none
-# clusters of twelve flops keep each leaf net under the 45 ps clock transition, which clusters of 20 over 40 um broke
-# by up to 40 ps
-set clock_cluster_size 12
-set clock_cluster_diameter 25
-set register_nets [lmap net $clock_nets {expr {$net in $gate_tap_nets ? [continue] : [$net getName]}}]
-clock_tree_synthesis -clk_nets $register_nets \
+set clock_cluster_size 6
+set clock_cluster_diameter 20
+clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
     -root_buf $clock_repeater -buf_list $clock_tree_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
