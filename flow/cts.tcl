@@ -23,7 +23,33 @@ set flow_sdc constraints/flow.sdc
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+set db [ord::get_db]
 set block [ord::get_db_block]
+
+# clock buffers over the transition limit
+# the tree builder takes clock gates for macros and does not cluster them, so some of its buffers drive more gate
+# clock pins than the 45 ps clock transition allows (up to 73 ps in r05); each such buffer grows a size, twice at most
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_transition_target 38
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block getInsts] {
+        set size [lsearch $clock_buffer_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1 || [$inst getPlacementStatus] ne "PLACED" ||
+                ![regexp {^(clkbuf_|clock_macro_)} [$inst getName]]} {
+            continue
+        }
+        set output [get_pins -quiet [$inst getName]/Y]
+        if {![llength $output] || [get_property $output slew_max] <= $clock_transition_target} {
+            continue
+        }
+        $inst swapMaster [$db findMaster [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+        incr resized
+    }
+    puts "clock buffers resized in round $round: $resized"
+}
 
 # the tree stage's buffers stay as built
 set clock_tree_cells [get_cells {clock_* clkbuf_*}]
