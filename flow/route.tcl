@@ -74,6 +74,10 @@ puts "clock nets: $upper_nets above the leaf buffers, $leaf_nets leaf nets"
 # global route
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $layer_adjustment
+# M6 and M7 keep their whole capacity: they carry the clock nets above the leaves with double spacing, and with the
+# common derating global routing still overflowed after 150 rounds in the gated trees' corners, where without it
+# it finished clean in 4 minutes
+set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
