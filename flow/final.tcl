@@ -33,6 +33,7 @@ if {[info exists ::env(VIEW)]} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $build_dir/calella_${mode}_$corner.sdc
     write_timing_model -library_name calella_${mode}_$corner -cell_name calella \
         $build_dir/calella_${mode}_$corner.lib
     exit
