@@ -8,7 +8,11 @@ if {[info exists ::env(BACKEND_DIR)]} {
 }
 set_thread_count $threads
 
-read_db $build_dir/eco.odb
+set fill_input eco
+if {[info exists ::env(FILL_INPUT)]} {
+    set fill_input $::env(FILL_INPUT)
+}
+read_db $build_dir/$fill_input.odb
 set block [ord::get_db_block]
 
 # plain fillers only, since decap cells placed after routing can break spacing to the wires

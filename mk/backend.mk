@@ -10,7 +10,7 @@ BACKEND_SETUP := flow/settings.tcl $(wildcard constraints/*.sdc) build/grade/key
 BACKEND_SIGNOFF := signoff/calella.toml
 CHECK_DIR := build/checks
 BACKEND_VIEWS := $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(BACKEND_DIR)/calella_$(mode)_$(corner).lib))
-OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) \
+OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) FILL_INPUT=$(FILL_INPUT) \
     taskset -c $(call stage_cpus,$(1)) openroad -no_init -threads $(call stage_threads,$(1)) -exit
 
 .PHONY: tree cts route eco fill final views picture signoff script-cases backend-force
@@ -44,7 +44,9 @@ $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/clock_balance.tcl
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
 $(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key))
-$(eval $(call backend_stage,fill,$(BACKEND_DIR)/eco.odb,$(BACKEND_DIR)/eco.key))
+# FILL_INPUT=route fills the routed database without the ECO round, for a sign-off pass that cannot wait for it
+FILL_INPUT ?= eco
+$(eval $(call backend_stage,fill,$(BACKEND_DIR)/$(FILL_INPUT).odb,$(BACKEND_DIR)/$(FILL_INPUT).key))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/fill.odb,$(BACKEND_DIR)/fill.key))
 
 
