@@ -15,12 +15,17 @@ if {[info exists ::env(FILL_INPUT)]} {
 read_db $build_dir/$fill_input.odb
 set block [ord::get_db_block]
 
-# plain fillers only, since decap cells placed after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, since decap cells placed after routing can break spacing to the wires; each threshold
+# voltage has its own, because a row next to SLVT cells needs SLVT fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 check_placement -verbose
 
 # supplies of every cell, fillers and repair buffers included
+# cells held for the repairs are released first, since odb connects no pin of a dont_touch cell
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

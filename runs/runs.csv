@@ -18,3 +18,7 @@ r05,782e3c8,synth,384,104226,22346,898,,,,,,,,,RTL of a94c515 (frozen); same net
 r05,782e3c8,floorplan,384,104226,22346,898,15724,238.95x159.30,51.8,,,,,,frozen outline: die 242.19x161.46 um; 4007 um2 of macros on top
 r05,782e3c8,place,384,115320,22346,898,17148,238.95x159.30,56.0,1.8,0.0,-19.3,0,not run,scan_out buffered from the last flop; tie buffers removed; scan flush passes on place.odb
 r05,782e3c8,place global route,384,115320,22346,898,17148,238.95x159.30,56.0,-36.5,-3217,-18.7,0,not run,same database with global-routing parasitics; 939086 um of wire
+r05,33c0bd0,cts,384,,22346,898,,238.95x159.30,,-44.2,-5820,-124.0,,not run,balanced tree; sinks 452/464/476 ps (5 %/median/95 %); 18524 hold buffers; SS aged and FF in one session; placement parasitics; 3425 hold misses with FF alone
+r05,90a6066,global route,384,,22346,898,,238.95x159.30,,-89.5,,,0,,global-routing parasitics; scan_en free; M6 and M7 not derated
+r05,90a6066,route,384,148499,22346,898,,238.95x159.30,,,,,0,0,detailed route clean after 25 iterations (12 threads); no ECO round
+r05,HEAD,final,384,148499,22346,898,,238.95x159.30,,,,,0,,filled from the routed database (FILL_INPUT=route); 414242 fillers; GDS 199.8 MB

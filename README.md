@@ -7,52 +7,56 @@ retry queues, and a source that is refused too often is given a reserved tracker
 Completions and reject records return to the adapter on a 64-bit port, and thresholds, quotas and counters sit behind
 an AXI4-Lite slave. The block is flat, on ASAP7, with 13 SRAM macros, and is closed at 900 MHz at SS with aging derates.
 
-![placed layout, run r04](runs/r04_place.png)
+![final layout, run r05](runs/r05_final.png)
 
-The picture is the placed database of run r04 (tracker banks in the centre, retry queues north and south of them, age
-tables east, the reservation record west of centre).
+The picture is the filled final database of run r05 (tracker banks in the centre, retry queues north and south of
+them, age tables east, the reservation record west of centre).
 
-**The block is not signed off.** It has been placed at full size and meets the placement bar, but the clock tree,
-routing, GDS and a whole sign-off run have not been completed yet.
+**The block is not signed off.** Run r05 is its first full pass: the frozen RTL was synthesized, placed, given a
+balanced clock tree, routed clean, filled and streamed to GDS. The ECO round was left out, and the whole sign-off run
+on that GDS has not reached its verdict in this record.
 
 ## Targets and measured results
 
+Figures of the layout come from run r05 (`runs/r05.rst`); the flow commit of each stage is named there.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | bench run `test=workload,seed=1`, RTL a94c515 with testbench 844188a |
+| dispatch rate | 1000 per 1000 cycles | 1000 | bench run `test=workload,seed=1`, RTL a94c515 with testbench 7783688 |
 | home accept rate | 750 per 1000 cycles | 750 | same run |
-| link port to home port, uncontended | at most 7 cycles | 5 | bench run `test=admission` (uncontended phase), RTL a94c515 with testbench 844188a |
+| link port to home port, uncontended | at most 7 cycles | 5 | bench run `test=admission`, RTL a94c515 with testbench 7783688 |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | before the tree WNS +5.2 ps (placement parasitics), -38.3 ps (global-routing parasitics), TNS -7.5 ns | run r04, commit 031f554, placed, ideal clocks |
-| placement bar of the trial netlist | WNS no worse than about -55 ps | -38.3 ps (r04), -30.5 ps (r03) | runs r04 (commit 031f554) and r03 (RTL 5d8a250) |
-| hold at SS and FF, fresh and aged | met | -291 ps at SS aged after the tree, scan_en low, placement parasitics; not met | run r02, clock tree stage (flow 415089c) |
-| max transition | 70 ps data, 45 ps clock | not yet measured after the tree | |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | not yet routed | `scripts/clock_layers` is ready |
+| coverage | 90 % of lines and branches | passes (3 of 3 items) | sign-off coverage check, commit 879889c |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check, testbench 7783688 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | WNS -44.2 ps, TNS -5.8 ns after the tree (placement parasitics); -89.5 ps with global-routing parasitics; not met | run r05, commits 33c0bd0 and 90a6066 |
+| hold at SS and FF | met | -56.8 ps, 3,425 misses at FF after the tree (placement parasitics); not met | run r05, commit 33c0bd0 |
+| clock skew | balanced gated and free branches | sink arrivals 452 / 464 / 476 ps (5 %, median, 95 %) at SS | run r05 tree stage, commit 1916c1f |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow, 0 detailed-routing violations | run r05 route stage, commit 90a6066 |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 4,498 pieces below M6 on 3,690 nets; not met | `scripts/clock_layers` on r05's routed database |
+| clock transition | 45 ps | not measured on the routed layout | |
 | SLVT share | at most 25 % of cells | 0.26 % (311 of 120,034) | run r03 (RTL 5d8a250) |
+| static IR drop | at most 2 % per rail | not measured | |
 | outline | 1.5:1 at 52 % starting utilization | core 238.95 x 159.30 um, 51.8 %; die 242.19 x 161.46 um, fixed at RTL freeze | run r05 floorplan (commit 782e3c8) |
-| pin edges | link west, homes 0-3 north and 4-7 south in order, AXI and clocks east | as specified | `scripts/check_floorplan` on run r04 (commit 031f554) |
-| scan | 8 chains, with clock gating | 8 chains of 2,793 or 2,794 flops, 898 clock gates | run r04 (commit 031f554) |
-| static IR drop | at most 2 % per rail | not yet measured | |
-| size | about 50,000 cells (estimate) | 104,226 cells, 22,346 flops after synthesis | run r04 (commit 031f554) |
+| scan | 8 chains, with clock gating | 8 chains of 2,793 or 2,794 flops, 898 clock gates; shift passes on the placed database | run r05 placement (commit 782e3c8) |
+| size | about 50,000 cells (estimate) | 104,226 cells, 22,346 flops after synthesis | run r05 (RTL a94c515) |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
-entry, dominate. The first synthesis at 512 entries gave 90,882 cells before the queues grew (see `runs/runs.csv`).
-Macro timing rests on typical-only views, so every slack figure is an estimate.
+entry, dominate. Macro timing rests on typical-only views, so every slack figure is an estimate.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, hand-off views and `make signoff` have not been run to the end. The scripts are in
-  `flow/` and `mk/backend.mk`. The clock tree on run r02 left the gated branches about 230 ps later than the ungated
-  ones, so setup fell to WNS -191 ps and hold to -291 ps after the tree (`runs/r02_clock_tree.rst`). Global routing
-  had no overflow at WNS -254 ps; detailed routing did not finish.
-- The scan flush fails on the clock-tree netlist: a tie buffer still drives each `scan_out` name, and scan-enable nets
-  share their driver's name (`runs/r02_scan_flush.rst`, `signoff/pending`).
+- The whole sign-off run on r05's GDS has not reached its verdict, so its misses are not yet listed one by one.
+- Setup misses by 44 to 90 ps and hold by 57 ps at FF; the ECO stage (`flow/eco.tcl`) has not run.
+- Clock nets above the leaves join their pins through M4 and M5 pieces (4,498 of them), which the clock-layer rule
+  does not allow.
+- The flow's own sessions load SS and FF together, so their hold figures for the AXI registers mix the corners of the
+  generated clock; only one-corner figures are quoted.
 - The flow constraints give `scan_en` a multicycle of nine core cycles. Its proof is the shift modes' sign-off timing
-  of the same paths at 10 ns, which has not run on a routed database yet.
-- Mutants are under the bar (listed in `signoff/pending` with the figure and survivors).
+  of the same paths at 10 ns, which has not run on the routed database yet.
 - The RTL is frozen at commit a94c515 (see the specification's RTL freeze section). The outline it gives is a die of
-  242.19 by 161.46 um (39,104.0 um2), which `scripts/check_floorplan` now holds.
+  242.19 by 161.46 um (39,104.0 um2), which `scripts/check_floorplan` holds.
+- Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at the interface catches four of them.
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Using the repository
@@ -69,8 +73,11 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make model` | both Murphi models and their broken variants (outside CI, about 5 minutes) |
 | `make grade` | the aged set-up from the installed kit, under `build/grade/` |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/flow/` |
-| `make cts route eco fill final views` | the back end and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make tree cts route eco fill final` | the back end: clock tree and balancing, repair, routing, the ECO round, fill, and the final database with DEF, netlist, abstract LEF, SPEF and GDS; `FILL_INPUT=route` fills the routed database without the ECO round |
+| `make views` | Liberty and flat SDC of the `func` and `func_fresh` modes at SS and FF, one corner per session |
+| `make picture` | the layout picture of the final database |
+| `make signoff` | the whole sign-off run and the project's own checks (clock slew, clock layers, SLVT share, scan flush, floorplan, four-state reset) |
+| `make script-cases` | each own check of the final database against its bad inputs in `tests/cases/` |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`. A CI run takes about an hour,
 most of it in placement, against an aim of 20 minutes.
