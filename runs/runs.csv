@@ -21,4 +21,4 @@ r05,782e3c8,place global route,384,115320,22346,898,17148,238.95x159.30,56.0,-36
 r05,33c0bd0,cts,384,,22346,898,,238.95x159.30,,-44.2,-5820,-124.0,,not run,balanced tree; sinks 452/464/476 ps (5 %/median/95 %); 18524 hold buffers; SS aged and FF in one session; placement parasitics; 3425 hold misses with FF alone
 r05,90a6066,global route,384,,22346,898,,238.95x159.30,,-89.5,,,0,,global-routing parasitics; scan_en free; M6 and M7 not derated
 r05,90a6066,route,384,148499,22346,898,,238.95x159.30,,,,,0,0,detailed route clean after 25 iterations (12 threads); no ECO round
-r05,HEAD,final,384,148499,22346,898,,238.95x159.30,,,,,0,,filled from the routed database (FILL_INPUT=route); 414242 fillers; GDS 199.8 MB
+r05,83ec13f,final,384,148499,22346,898,,238.95x159.30,,,,,0,,filled from the routed database (FILL_INPUT=route); 414242 fillers; GDS 199.8 MB
