@@ -81,7 +81,8 @@ Own checks on the routed database
 
 ``scripts/clock_layers`` on ``route.odb`` fails: 4,498 wire pieces of the 3,690 clock nets above the leaf buffers lie
 below M6, most of them short M4 and M5 pieces where a net joins its via stack to a pin or a delay cell. The full sign-off
-run (``make signoff``) was started on the final database at the end of this record and its verdict is not part of it.
+run (``make signoff``) was started on the final database, but it stopped at once because a ``make picture`` started
+beside it rewrote the same grade key (``build/grade/key.new``), so it has not run.
 
 Not run in this pass: the ECO round, ``scripts/clock_slew`` on the routed layout, the scan flush on the final
 netlist and the bad-input cases on the final database.

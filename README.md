@@ -14,7 +14,7 @@ them, age tables east, the reservation record west of centre).
 
 **The block is not signed off.** Run r05 is its first full pass: the frozen RTL was synthesized, placed, given a
 balanced clock tree, routed clean, filled and streamed to GDS. The ECO round was left out, and the whole sign-off run
-on that GDS has not reached its verdict in this record.
+on that GDS has not run yet (its one start stopped on a clash between two make runs over the grade key).
 
 ## Targets and measured results
 
@@ -46,7 +46,7 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Open items
 
-- The whole sign-off run on r05's GDS has not reached its verdict, so its misses are not yet listed one by one.
+- The whole sign-off run on r05's GDS has not run, so its misses are not yet listed one by one.
 - Setup misses by 44 to 90 ps and hold by 57 ps at FF; the ECO stage (`flow/eco.tcl`) has not run.
 - Clock nets above the leaves join their pins through M4 and M5 pieces (4,498 of them), which the clock-layer rule
   does not allow.
