@@ -93,3 +93,32 @@ reason = "in shift the synchronizer stages are scan cells on the chain, and the 
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_axi_n"]
 reason = "both reset pins are asynchronous to clk and each enters a two-flop synchronizer on clk (u_sync_core, u_sync_axi)"
+
+# inputs and outputs that the interface leaves unused or fixed (interface specification, "Register map" and
+# "Home response")
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers sit at 4-byte aligned addresses and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_arprot", "axi_awprot"]
+reason = "AWPROT and ARPROT are present on the AXI4-Lite port and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 15, so the upper data half and its strobes are never stored"
+
+[[allow]]
+what = "unread_input"
+names = ["home*_rsp_data[14]", "home*_rsp_data[15]"]
+reason = "bits 15:14 of a home response are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
