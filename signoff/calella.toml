@@ -84,12 +84,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift", "shift_fresh"]
-reason = "in shift the synchronizer stages are scan cells on the chain, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_axi_n"]
 reason = "both reset pins are asynchronous to clk and each enters a two-flop synchronizer on clk (u_sync_core, u_sync_axi)"
@@ -122,3 +116,9 @@ reason = "bits 15:14 of a home response are reserved and ignored"
 what = "constant_output"
 names = ["axi_bresp", "axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches eight chains by placement after synthesis; scan_out is tied low in the RTL until then"
