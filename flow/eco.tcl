@@ -49,8 +49,9 @@ set eco_setup_margin 5
 set setup_tns_percent 0
 set setup_iterations 60
 set eco_hold_margin 5
-# bounded by a buffer budget, as after the tree
-set hold_buffer_percent 5
+# bounded by a buffer budget: sign-off of r05 counted 3,764 hold misses at FF and 1,492 at SS, most of them one or
+# two buffers deep, and 8 % of the instances leaves room for about three buffers each
+set hold_buffer_percent 8
 proc cell_states {} {
     set states {}
     foreach inst [$::block getInsts] {
@@ -67,7 +68,21 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
         -allow_setup_violations -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+# only new and changed cells move in legalisation: the others are locked around it, so that their wires stand
+set middle_cells [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [dict get $middle_cells $name] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set after_cells [cell_states]
 
