@@ -97,10 +97,29 @@ set setup_iterations 60
 # the resizer ends at the budget with RSZ-0060, which is caught so that the buffers placed so far are kept
 set cts_hold_margin 5
 set hold_buffer_percent 20
+# one call of the resizer passes each failing endpoint once and adds about one buffer to it: in r05 it left 3,514
+# endpoints failing, and sign-off then found input ports short of 55 ps at FF and 86 ps at SS, which takes several
+# buffers in a row. Further calls go on while the count of failing endpoints falls, within the same budget in all.
+set hold_rounds 4
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $setup_tns_percent -max_iterations $setup_iterations -verbose
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent \
-        -allow_setup_violations -verbose} message]} {
-    puts "hold repair stopped: $message"
+set instances_before_hold [llength [$block getInsts]]
+set hold_budget [expr {$instances_before_hold * $hold_buffer_percent / 100}]
+for {set round 0} {$round < $hold_rounds} {incr round} {
+    set failing [sta::endpoint_violation_count min]
+    set left [expr {$hold_budget - ([llength [$block getInsts]] - $instances_before_hold)}]
+    if {$failing == 0 || $left <= 0} {
+        break
+    }
+    set percent [expr {100.0 * $left / [llength [$block getInsts]]}]
+    if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $percent \
+            -allow_setup_violations -verbose} message]} {
+        puts "hold repair stopped: $message"
+    }
+    set now_failing [sta::endpoint_violation_count min]
+    puts "hold round $round: $failing endpoints failing before, $now_failing after"
+    if {$now_failing >= $failing} {
+        break
+    }
 }
 detailed_placement
 check_placement -verbose

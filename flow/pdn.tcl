@@ -23,13 +23,20 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $pdn_m9_spacin
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_cut_pitch
+# the stack from M6 to M9 keeps at most four cut columns (0.63 um), so that its M7 pad stays inside the deck's 640 nm
+# horizontal width on M7 (M7.W.2): twelve columns gave a pad of 1.54 um
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_cut_pitch -max_columns $pdn_m6_m9_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch
 
-# macros: M4 supply pins meet the M5 straps
+# macros: M4 supply pins meet M5 straps of their own, at a fifth of the core pitch, which reach the M6 straps
+# above; with the core's M5 straps alone a register file 8.4 um wide met one strap a net, and static drop at it was
+# 4.7 % against 2 %
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_macro_m5_pitch \
+    -offset [expr {$pdn_macro_m5_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

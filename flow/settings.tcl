@@ -107,6 +107,10 @@ set pdn_m9_width 1.6
 set pdn_m9_spacing 0.4
 set pdn_m9_pitch 21.6
 set pdn_cut_pitch 0.114
+# cut columns of the stack from M6 to M9, held under M7's 640 nm width
+set pdn_m6_m9_columns 4
+# M5 straps over the macros, a fifth of the core pitch
+set pdn_macro_m5_pitch 1.08
 
 # placement
 set clock_port clk
