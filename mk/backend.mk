@@ -63,9 +63,10 @@ $(BACKEND_DIR)/calella_%.lib: $(BACKEND_DIR)/final.odb
 	    | tee $(@:.lib=.log)
 
 # sign-off: the command, then the project's own checks; every one runs, and any failure fails the target
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed
 signoff: final views
 	@status=0; \
-	signoff run $(BACKEND_SIGNOFF) -j $(BACKEND_THREADS) || status=1; \
+	signoff run $(BACKEND_SIGNOFF) -j $(BACKEND_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	taskset -c $(BACKEND_CPUS) scripts/clock_slew $(BACKEND_DIR)/final.odb $(CHECK_DIR)/clock_slew || status=1; \
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(BACKEND_DIR)/final.odb $(CHECK_DIR) || status=1; \
 	taskset -c $(BACKEND_CPUS) scripts/slvt_share $(BACKEND_DIR)/final.odb || status=1; \

@@ -76,13 +76,67 @@ took the routed database directly (``make final FILL_INPUT=route``). Fill needed
 release the held clock cells before connecting supplies; both are fixed in ``flow/fill.tcl``. The final stage wrote
 the GDS (199.8 MB), DEF, netlist, abstract and SPEF, and ``runs/r05_final.png`` is its picture.
 
-Own checks on the routed database
----------------------------------
+Sign-off of the final database
+------------------------------
 
-``scripts/clock_layers`` on ``route.odb`` fails: 4,498 wire pieces of the 3,690 clock nets above the leaf buffers lie
-below M6, most of them short M4 and M5 pieces where a net joins its via stack to a pin or a delay cell. The full sign-off
-run (``make signoff``) was started on the final database, but it stopped at once because a ``make picture`` started
-beside it rewrote the same grade key (``build/grade/key.new``), so it has not run.
+``make signoff FILL_INPUT=route`` ran on the filled database of commit 66b2b38 to its verdict, **SIGNOFF FAIL**, in
+48 minutes at six jobs. The four Liberty views were written first, one corner to a session.
 
-Not run in this pass: the ECO round, ``scripts/clock_slew`` on the routed layout, the scan flush on the final
-netlist and the bad-input cases on the final database.
+.. code-block:: text
+
+   PASS  lock design size bench placement coverage grid lvs gatesim parasitics corners power macros mutants
+         exceptions constrained sdc routing goals
+   FAIL  structure    4 constant and 44 unread AXI and home bits not listed
+   FAIL  crossings    an entry for the shift modes matched nothing
+   FAIL  equiv, rtl   scan not listed as inserted: every register's next state differs with scan_en free
+   FAIL  ir           drop 4.67 % VDD, 4.35 % VSS at u_retry_queue.u_north.u_macro (at most 2 %)
+   FAIL  drc          71 of M7.W.2 'Max. horizontal width of M7 : 640nm' in 85 of 425 windows
+   FAIL  clocks       5 of 22346 clock pins over 45 ps at TT, worst free_home[2]_reg/CLK 61.2 ps
+   FAIL  electrical   740 pins over 70 ps at SS (55 to 67 at TT and FF); 11 inputs without a port buffer
+   OPEN  slack        setup -56.7 ps at SS (498 endpoints); hold -85.8 ps SS, -63.7 TT, -55.7 FF
+   ERROR record       runs/signoff.csv has no row
+   SIGNOFF FAIL calella (not signed off)
+
+The first four were configuration faults. With the unused interface bits and the fixed responses listed under
+``[[allow]]`` (interface specification, Register map and Home response), the stale shift-mode crossing entry dropped
+and scan declared under ``[[inserted]]`` with ``scan_en`` held at 0, ``signoff run --only rtl,structure,crossings,equiv``
+on the same database passed all four (7, 7, 5 and 6 items; commits 0dad770 and 70f38b1).
+
+The IR drop sits at the three register files (8.4 um wide), each of which meets a single M5 strap of each net; the
+standard cells reach 1.75 %. The M7 markers lie one at each stack from the M6 straps to M9: twelve cut columns make an
+M7 pad 1.54 um across. ``flow/pdn.tcl`` now gives the macros their own M5 straps at 1.08 um and holds the stack to four
+columns; a trial grid of that script on r05's floorplan had M7 pads 0.63 um across (three columns gave 0.52 um) and
+eight M5 straps a net over each register file. Neither has been through a routed layout.
+
+The worst hold miss is the link header input: its register's clock arrives at 471 ps (late, SS aged), and the port
+budget's reference register at 380 ps (early), so an input needs about 100 ps of delay at SS. Tree-stage hold repair
+passed each failing endpoint once (17,129 of them, one buffer each, 3,514 left).
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   clock_slew     FAIL  41 pins over 45 ps at SS, worst 75.1 ps at the clock gate _183018_/CLK; 300 over all modes
+                        and corners (43,989 clock pins each)
+   clock_layers   FAIL  4,498 wire pieces below M6 on 3,690 clock nets above the leaf buffers
+   slvt_share     PASS  1.20 % of 142,660 cells
+   scan_flush     PASS  8 chains of 2,793 or 2,794 flops, 100 or more bits each without error
+   check_floorplan PASS core 238.95 x 159.30 um, die 242.19 x 161.46 um, 64.0 % of the core
+   xcheck         PASS  no control output unknown from cycle 16 to 120
+
+``scripts/clock_slew`` stopped in the sign-off run before it judged anything: Tcl refuses to read from a pipe whose
+output is redirected, ``get_nets`` took no port, and the tree builder's dummy loads (``clkload*``) have an output
+without a net. All three are fixed, and the figures above are from the fixed script on the same database.
+``clock_layers`` counts most of its pieces at the clock-tree nets below the taps and at the balancing delay chains,
+whose cells sit next to each other, so the router joins them under M6.
+
+ECO round
+---------
+
+``make eco`` on the routed database (commit 26063e6) repaired 244 slew misses, took setup from -56.7 to
+-12.1 ps with 1,177 threshold-voltage swaps, and then added 11,901 hold buffers (RSZ-0060 at the 8 % budget, worst
+-72.7 ps with SS and FF in one session). Its detailed route rerouted 35,741 nets: the first pass reached 1.3 million
+violations at 30 % and 3 million at 80 %, and the router then stopped with a segmentation fault after a connectivity
+error on ``home4_req_data[123]``. No ECO database exists. Hold has to be met before routing, so that the first detailed
+route lays the buffers' wires; the ECO round is for the last few misses.

@@ -22,3 +22,5 @@ r05,33c0bd0,cts,384,,22346,898,,238.95x159.30,,-44.2,-5820,-124.0,,not run,balan
 r05,90a6066,global route,384,,22346,898,,238.95x159.30,,-89.5,,,0,,global-routing parasitics; scan_en free; M6 and M7 not derated
 r05,90a6066,route,384,148499,22346,898,,238.95x159.30,,,,,0,0,detailed route clean after 25 iterations (12 threads); no ECO round
 r05,83ec13f,final,384,148499,22346,898,,238.95x159.30,,,,,0,,filled from the routed database (FILL_INPUT=route); 414242 fillers; GDS 199.8 MB
+r05,66b2b38,signoff,384,148499,22346,898,20167,238.95x159.30,64.0,-56.7,-9840,-85.8,0,71,make signoff FILL_INPUT=route: SIGNOFF FAIL; hold -85.8 SS / -63.7 TT / -55.7 FF; IR 4.67 %; 71 M7.W.2 markers in 85 of 425 windows; 740 slew misses at SS; own clock_slew stopped (fixed in f1ed65c: 41 pins over 45 ps at SS) and clock_layers failed
+r05,26063e6,eco,384,160651,22346,898,,238.95x159.30,,-12.1,,-72.7,,,repair on extracted parasitics (SS and FF in one session): 1177 Vt swaps and 11901 hold buffers; detailed route crashed (segmentation fault) in its first pass with 3 million violations; no database

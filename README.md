@@ -13,8 +13,9 @@ The picture is the filled final database of run r05 (tracker banks in the centre
 them, age tables east, the reservation record west of centre).
 
 **The block is not signed off.** Run r05 is its first full pass: the frozen RTL was synthesized, placed, given a
-balanced clock tree, routed clean, filled and streamed to GDS. The ECO round was left out, and the whole sign-off run
-on that GDS has not run yet (its one start stopped on a clash between two make runs over the grade key).
+balanced clock tree, routed clean, filled and streamed to GDS, and `make signoff` ran on it to its verdict, SIGNOFF
+FAIL (`runs/r05.rst`). Timing, IR drop, one metal rule on the supply stacks, data and clock transitions and the
+clock-layer rule fail; every miss is listed in `signoff/pending`. The ECO round on r05 crashed in its detailed route.
 
 ## Targets and measured results
 
@@ -26,18 +27,22 @@ Figures of the layout come from run r05 (`runs/r05.rst`); the flow commit of eac
 | home accept rate | 750 per 1000 cycles | 750 | same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | bench run `test=admission`, RTL a94c515 with testbench 7783688 |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| coverage | 90 % of lines and branches | passes (3 of 3 items) | sign-off coverage check, commit 879889c |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check, testbench 7783688 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | WNS -44.2 ps, TNS -5.8 ns after the tree (placement parasitics); -89.5 ps with global-routing parasitics; not met | run r05, commits 33c0bd0 and 90a6066 |
-| hold at SS and FF | met | -56.8 ps, 3,425 misses at FF after the tree (placement parasitics); not met | run r05, commit 33c0bd0 |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | sign-off of run r05, commit 66b2b38 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 19 of 20 | sign-off of run r05, testbench 7783688 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | WNS -56.7 ps, 498 endpoints, TNS -9.8 ns; not met | sign-off of run r05, commit 66b2b38 |
+| hold at every corner | met | -85.8 ps SS, -63.7 ps TT, -55.7 ps FF (1,492 / 2,572 / 3,764 endpoints); not met | sign-off of run r05, commit 66b2b38 |
 | clock skew | balanced gated and free branches | sink arrivals 452 / 464 / 476 ps (5 %, median, 95 %) at SS | run r05 tree stage, commit 1916c1f |
 | routing | M1 to M7 signals, M8 and M9 supply | no overflow, 0 detailed-routing violations | run r05 route stage, commit 90a6066 |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 4,498 pieces below M6 on 3,690 nets; not met | `scripts/clock_layers` on r05's routed database |
-| clock transition | 45 ps | not measured on the routed layout | |
-| SLVT share | at most 25 % of cells | 0.26 % (311 of 120,034) | run r03 (RTL 5d8a250) |
-| static IR drop | at most 2 % per rail | not measured | |
+| data transition | 70 ps | 216 ps at a clock-gate enable, 740 pins over at SS; not met | sign-off of run r05, commit 66b2b38 |
+| layout rules | no deck violation | 71 markers of M7.W.2 at the supply stacks (85 of 425 windows drawn); LVS passes | sign-off of run r05, commit 66b2b38 |
+| link to home latency | at most 7 cycles | 5 cycles | `bench_link_to_home_cycles` in the sign-off of run r05 |
+| X after reset | no unknown control output | none from cycle 16 to 120 | `scripts/xcheck` in `make signoff`, run r05 |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 4,498 pieces below M6 on 3,690 nets; not met | `scripts/clock_layers` on r05's routed and final databases |
+| clock transition | 45 ps at SS | 75.1 ps at a clock gate, 41 pins over at SS (of 43,989); not met | `scripts/clock_slew` (commit f1ed65c) on r05's final database |
+| SLVT share | at most 25 % of cells | 1.20 % (1,709 of 142,660) | `scripts/slvt_share` on r05's final database |
+| static IR drop | at most 2 % per rail | 4.67 % VDD, 4.35 % VSS at a register file; 1.75 % at standard cells; not met | sign-off of run r05, commit 66b2b38 |
 | outline | 1.5:1 at 52 % starting utilization | core 238.95 x 159.30 um, 51.8 %; die 242.19 x 161.46 um, fixed at RTL freeze | run r05 floorplan (commit 782e3c8) |
-| scan | 8 chains, with clock gating | 8 chains of 2,793 or 2,794 flops, 898 clock gates; shift passes on the placed database | run r05 placement (commit 782e3c8) |
+| scan | 8 chains, with clock gating | 8 chains of 2,793 or 2,794 flops, 898 clock gates; shift passes on the final netlist | `scripts/scan_flush` on r05's final database |
 | size | about 50,000 cells (estimate) | 104,226 cells, 22,346 flops after synthesis | run r05 (RTL a94c515) |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
@@ -46,18 +51,24 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Open items
 
-- The whole sign-off run on r05's GDS has not run, so its misses are not yet listed one by one.
-- Setup misses by 44 to 90 ps and hold by 57 ps at FF; the ECO stage (`flow/eco.tcl`) has not run.
+- Sign-off of r05 fails (`runs/r05.rst`); `signoff/pending` lists each miss with its figure and cause.
+- Setup misses by 56.7 ps and hold by up to 85.8 ps (SS). The worst hold misses are input ports whose registers sit
+  late in the balanced tree. Tree-stage hold repair now runs in rounds (commit 98ed08e), not yet through a layout.
+- The ECO round (`flow/eco.tcl`) ran once on r05 and crashed in detailed routing after adding 11,901 hold buffers.
+- Static drop is 4.67 % at the register files and 71 supply stacks break M7.W.2. The grid is changed for both
+  (commit 98ed08e); the change has not been through a routed layout.
 - Clock nets above the leaves join their pins through M4 and M5 pieces (4,498 of them), which the clock-layer rule
-  does not allow.
+  does not allow. Clock transition reaches 75 ps at a few clock gates, and data transition 216 ps.
 - The flow's own sessions load SS and FF together, so their hold figures for the AXI registers mix the corners of the
   generated clock; only one-corner figures are quoted.
 - The flow constraints give `scan_en` a multicycle of nine core cycles. Its proof is the shift modes' sign-off timing
-  of the same paths at 10 ns, which has not run on the routed database yet.
+  of the same paths at 10 ns; in r05's sign-off the shift modes miss only hold, at the same link input registers as
+  func.
 - The RTL is frozen at commit a94c515 (see the specification's RTL freeze section). The outline it gives is a die of
   242.19 by 161.46 um (39,104.0 um2), which `scripts/check_floorplan` holds.
-- Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at the interface catches four of them.
-- `signoff/pending` lists every open item with its figure and cause.
+- Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
+  the interface catches four of them.
+- `runs/signoff.csv` has no row yet; a run worth keeping records it with `make signoff SIGNOFF_ARGS=--record`.
 
 ## Using the repository
 
