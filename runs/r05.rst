@@ -119,7 +119,8 @@ Own checks on the final database
 
    clock_slew     FAIL  41 pins over 45 ps at SS, worst 75.1 ps at the clock gate _183018_/CLK; 300 over all modes
                         and corners (43,989 clock pins each)
-   clock_layers   FAIL  4,498 wire pieces below M6 on 3,690 clock nets above the leaf buffers
+   clock_layers   FAIL  5,857 wire pieces below M6 on 3,690 clock nets above the leaf buffers (4,498 before
+                        commit 15ae616, which no longer takes a piece between two cells for pin access)
    slvt_share     PASS  1.20 % of 142,660 cells
    scan_flush     PASS  8 chains of 2,793 or 2,794 flops, 100 or more bits each without error
    check_floorplan PASS core 238.95 x 159.30 um, die 242.19 x 161.46 um, 64.0 % of the core
@@ -140,3 +141,28 @@ ECO round
 violations at 30 % and 3 million at 80 %, and the router then stopped with a segmentation fault after a connectivity
 error on ``home4_req_data[123]``. No ECO database exists. Hold has to be met before routing, so that the first detailed
 route lays the buffers' wires; the ECO round is for the last few misses.
+
+Bad inputs of the own checks
+----------------------------
+
+``make script-cases`` on a copy of r05's final database (``CASE_DB``), with the check scripts of commit f1ed65c:
+
+.. code-block:: text
+
+   check_floorplan-bank_not_facing     caught  FAIL keepouts, macros, orientation
+   check_floorplan-chain_broken        caught  FAIL chains
+   check_floorplan-die_grown           caught  FAIL outline
+   check_floorplan-home_on_wrong_edge  caught  FAIL pins
+   clock_layers-trunk_on_m4            caught  FAIL 4497 wires ... lie below M6
+   clock_slew-weak_repeaters           not caught: every session stopped
+   scan_flush-enable_tied_low          caught  FAIL chains 6 did not shift the pattern through
+   slvt_share-every_cell_slvt          caught  FAIL SLVT 100.00 % of 142660 cells
+
+Two of these prove less than they show. ``clock_layers`` fails on the clean database too, and the case's 60 um M4
+trunk was not among its faults: both ends lay in cells of the net, so the check took it for pin access. The check now
+takes a piece for access only inside one cell (commit 15ae616), and the same case then lists the M4
+trunk (``clock_entry_net: 59.766 um on M4``); on a database that fails anyway the case still cannot show a pass
+turning into a fail. The ``clock_slew`` case swaps the trunk and H-tree buffers for BUFx2, whose pins no longer meet
+the routed wires; the extractor then writes a net with no connections, which the timer refuses (STA-1670), so the
+check fails without judging a slew. The case needs a weaker drive that keeps the routed pins, and stays a listed miss
+until then.

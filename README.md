@@ -37,7 +37,7 @@ Figures of the layout come from run r05 (`runs/r05.rst`); the flow commit of eac
 | layout rules | no deck violation | 71 markers of M7.W.2 at the supply stacks (85 of 425 windows drawn); LVS passes | sign-off of run r05, commit 66b2b38 |
 | link to home latency | at most 7 cycles | 5 cycles | `bench_link_to_home_cycles` in the sign-off of run r05 |
 | X after reset | no unknown control output | none from cycle 16 to 120 | `scripts/xcheck` in `make signoff`, run r05 |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 4,498 pieces below M6 on 3,690 nets; not met | `scripts/clock_layers` on r05's routed and final databases |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 5,857 pieces below M6 on 3,690 nets; not met | `scripts/clock_layers` (commit 15ae616) on r05's final database |
 | clock transition | 45 ps at SS | 75.1 ps at a clock gate, 41 pins over at SS (of 43,989); not met | `scripts/clock_slew` (commit f1ed65c) on r05's final database |
 | SLVT share | at most 25 % of cells | 1.20 % (1,709 of 142,660) | `scripts/slvt_share` on r05's final database |
 | static IR drop | at most 2 % per rail | 4.67 % VDD, 4.35 % VSS at a register file; 1.75 % at standard cells; not met | sign-off of run r05, commit 66b2b38 |
@@ -57,7 +57,7 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 - The ECO round (`flow/eco.tcl`) ran once on r05 and crashed in detailed routing after adding 11,901 hold buffers.
 - Static drop is 4.67 % at the register files and 71 supply stacks break M7.W.2. The grid is changed for both
   (commit 98ed08e); the change has not been through a routed layout.
-- Clock nets above the leaves join their pins through M4 and M5 pieces (4,498 of them), which the clock-layer rule
+- Clock nets above the leaves join their pins through M4 and M5 pieces (5,857 of them), which the clock-layer rule
   does not allow. Clock transition reaches 75 ps at a few clock gates, and data transition 216 ps.
 - The flow's own sessions load SS and FF together, so their hold figures for the AXI registers mix the corners of the
   generated clock; only one-corner figures are quoted.
