@@ -162,7 +162,9 @@ Two of these prove less than they show. ``clock_layers`` fails on the clean data
 trunk was not among its faults: both ends lay in cells of the net, so the check took it for pin access. The check now
 takes a piece for access only inside one cell (commit 15ae616), and the same case then lists the M4
 trunk (``clock_entry_net: 59.766 um on M4``); on a database that fails anyway the case still cannot show a pass
-turning into a fail. The ``clock_slew`` case swaps the trunk and H-tree buffers for BUFx2, whose pins no longer meet
-the routed wires; the extractor then writes a net with no connections, which the timer refuses (STA-1670), so the
-check fails without judging a slew. The case needs a weaker drive that keeps the routed pins, and stays a listed miss
-until then.
+turning into a fail. The ``clock_slew`` case swapped the trunk and H-tree buffers for BUFx2, whose pins no longer
+meet the routed wires; the extractor then wrote a net with no connections, which the timer refused (STA-1670), so the
+check failed without judging a slew. The case now (commit aca28f2) weakens a repeater to BUFx4f only where its routed
+output wire lands on BUFx4f's smaller output pin (13 of 32 on r05); the check then fails with 332 pins over 45 ps,
+24 of them H-tree pins up to 57.3 ps (``clock_branch_4_13/A``), where the clean database has none over. That
+database fails the check anyway (300 pins), so this case too shows more misses rather than a pass turning into a fail.
