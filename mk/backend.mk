@@ -13,7 +13,7 @@ BACKEND_VIEWS := $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(BACKEND
 OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) FILL_INPUT=$(FILL_INPUT) \
     taskset -c $(call stage_cpus,$(1)) openroad -no_init -threads $(call stage_threads,$(1)) -exit
 
-.PHONY: tree cts route eco fill final views picture signoff script-cases backend-force
+.PHONY: tree cts route eco fill final views picture signoff script-cases corner-timing backend-force
 tree: $(BACKEND_DIR)/tree.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -99,3 +99,12 @@ script-cases: $(CASE_DB)
 	    fi; \
 	done; \
 	exit $$status
+
+# setup and hold of a stage's database with one corner loaded at a time: make corner-timing STAGE=cts
+STAGE ?= cts
+corner-timing: $(BACKEND_DIR)/$(STAGE).odb
+	@for corner in SS FF; do \
+	    CORNER=$$corner STAGE_DB=$(BACKEND_DIR)/$(STAGE).odb taskset -c $(BACKEND_CPUS) openroad -no_init -threads 1 \
+	        -exit flow/corner_timing.tcl > $(BACKEND_DIR)/$(STAGE)_$$corner.log 2>&1 || exit 1; \
+	    grep "^corner_timing" $(BACKEND_DIR)/$(STAGE)_$$corner.log || { echo "no result in $(BACKEND_DIR)/$(STAGE)_$$corner.log"; exit 1; }; \
+	done
