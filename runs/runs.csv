@@ -24,6 +24,6 @@ r05,90a6066,route,384,148499,22346,898,,238.95x159.30,,,,,0,0,detailed route cle
 r05,83ec13f,final,384,148499,22346,898,,238.95x159.30,,,,,0,,filled from the routed database (FILL_INPUT=route); 414242 fillers; GDS 199.8 MB
 r05,66b2b38,signoff,384,148499,22346,898,20167,238.95x159.30,64.0,-56.7,-9840,-85.8,0,71,make signoff FILL_INPUT=route: SIGNOFF FAIL; hold -85.8 SS / -63.7 TT / -55.7 FF; IR 4.67 %; 71 M7.W.2 markers in 85 of 425 windows; 740 slew misses at SS; own clock_slew stopped (fixed in f1ed65c: 41 pins over 45 ps at SS) and clock_layers failed
 r05,26063e6,eco,384,160651,22346,898,,238.95x159.30,,-12.1,,-72.7,,,repair on extracted parasitics (SS and FF in one session): 1177 Vt swaps and 11901 hold buffers; detailed route crashed (segmentation fault) in its first pass with 3 million violations; no database
-r06,98ed08e,place,384,121133,22346,898,17319,238.95x159.30,56.0,1.8,0.0,-19.3,0,not run,grid with macro M5 straps at 1.08 um and four-column M6-to-M9 stacks; early sign-off and floorplan check pass
-r06,98ed08e,place global route,384,121133,22346,898,17319,238.95x159.30,56.0,-36.9,-3275,-18.7,0,not run,same database with global-routing parasitics
+r06,98ed08e,place,384,121133,22346,898,17318,238.95x159.30,56.0,1.8,0.0,-19.3,0,not run,grid with macro M5 straps at 1.08 um and four-column M6-to-M9 stacks; early sign-off and floorplan check pass
+r06,98ed08e,place global route,384,121133,22346,898,17318,238.95x159.30,56.0,-36.9,-3275,-18.7,0,not run,same database with global-routing parasitics
 r06,98ed08e,cts,384,155971,22346,898,,238.95x159.30,,-84.2,-11051,-105.7,,not run,hold repair in rounds: 18524 then 7472 buffers (budget reached); SS and FF in one session; one corner at a time (make corner-timing): SS setup -59.1 ps (306 misses) hold -47.1 ps (191); FF hold -37.5 ps (337 misses)

@@ -53,7 +53,8 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 - Sign-off of r05 fails (`runs/r05.rst`); `signoff/pending` lists each miss with its figure and cause.
 - Setup misses by 56.7 ps and hold by up to 85.8 ps (SS). The worst hold misses are input ports whose registers sit
-  late in the balanced tree. Tree-stage hold repair now runs in rounds (commit 98ed08e), not yet through a layout.
+  late in the balanced tree. Tree-stage hold repair now runs in rounds (commit 98ed08e); run r06 (`runs/r06.rst`), taken to
+  the tree stage only, read 337 hold misses at FF where r05 read 3,425, and setup -59.1 ps at SS.
 - The ECO round (`flow/eco.tcl`) ran once on r05 and crashed in detailed routing after adding 11,901 hold buffers.
 - Static drop is 4.67 % at the register files and 71 supply stacks break M7.W.2. The grid is changed for both
   (commit 98ed08e); the change has not been through a routed layout.
