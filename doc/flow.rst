@@ -123,9 +123,13 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - straps over core and macros, joined to the macros' ``M4`` supply pins
+     - straps over the core
      - 0.12
      - 5.4
+   * - M5
+     - straps over the macros, joined to their ``M4`` supply pins and to the M6 straps
+     - 0.12
+     - 1.08
    * - M6
      - straps over core and macros
      - 0.288
@@ -141,7 +145,10 @@ Power grid
 
 M7 carries only the via stacks from M6 to M9, and the M6 straps take about 6 % of the M6 tracks, so both layers keep
 their tracks for the clock trunk. The stacks use a cut pitch of 0.114 um, and the M8 to M9 vias use the same pitch, to
-keep the cut spacing of V6 to V8. The grid is checked for connectivity with ``check_power_grid``. Its spacing against
+keep the cut spacing of V6 to V8. A stack keeps at most four cut columns, so that its M7 pad stays 0.63 um across,
+inside the deck's 640 nm limit on M7's horizontal width (M7.W.2); run r05's stacks had twelve columns and broke it.
+The macros' own M5 straps come from run r05's sign-off, where each register file, 8.4 um wide, met one core strap a
+net and dropped 4.7 % against the 2 % limit. The grid is checked for connectivity with ``check_power_grid``. Its spacing against
 the DRC deck and its drop are judged only at sign-off.
 
 Placement
@@ -210,6 +217,35 @@ targets.
 ``make check-floorplan-cases`` damages the placed database in three ways (a bank half that no longer faces its pair, a
 home pin on the wrong edge, a broken chain), and the check must fail each with the named item.
 
+Back end
+--------
+
+The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` and ``final``, each a script in
+``flow/`` with its own database, keyed like the stages before it.
+
+* ``tree`` builds the trunk and the H-tree on M6 and M7, the leaf trees, and the delay cells that balance gated and
+  free branches (``flow/clock_balance.tcl``).
+* ``cts`` grows clock buffers whose output transition is over 38 ps, repairs the scan enable tree, then repairs setup
+  and hold with ``scan_en`` low. Hold repair runs in rounds, each one call of the resizer, while the count of failing
+  endpoints falls and within one budget of 20 % of the instances: one call adds about one buffer to each failing
+  endpoint, and the input ports need several.
+* ``route`` holds the clock nets above the leaf buffers to M6 and M7 with double spacing and routes on 12 threads.
+* ``eco`` repairs slew, setup and hold on parasitics extracted from the routed layout and routes the changed nets
+  again, with unchanged cells locked through legalization. Its one run, on r05, added 11,901 hold buffers and its
+  detailed route crashed, so it is meant for tens of cells, not thousands; ``FILL_INPUT=route`` fills the routed
+  database without it.
+* ``fill`` places fillers of both threshold voltages and connects supplies; ``final`` writes GDS, DEF, netlist,
+  abstract and SPEF, and the Liberty views, one corner to a session.
+
+The flow's own sessions load SS and FF together. The generated ``axi_clk`` then takes the slow latency up to its gate
+at FF as well, so their figures for paths between the clocks are not the corners' own. ``make corner-timing
+STAGE=cts`` reads a stage's setup and hold with one corner loaded at a time, as sign-off does.
+
+``make signoff`` runs the sign-off command and then the project's own checks on the final database:
+``scripts/clock_slew``, ``scripts/clock_layers``, ``scripts/slvt_share``, ``scripts/scan_flush``,
+``scripts/check_floorplan`` and ``scripts/xcheck``. ``make script-cases`` runs each check against its bad inputs in
+``tests/cases/``.
+
 Results
 -------
 
@@ -221,3 +257,5 @@ The floorplan check passes on both. Run r03 built the later RTL of commit 5d8a25
 ``make place``, in a core of 243.00 by 162.00 um: WNS +3.5 ps from placement parasitics and -30.5 ps from global
 routing, with no overflow.
 
+Run r05 (``runs/r05.rst``) took the frozen RTL through every stage to a routed, filled GDS and a sign-off verdict
+(SIGNOFF FAIL); run r06 (``runs/r06.rst``) took the changed grid and the hold rounds to the tree stage.
