@@ -90,11 +90,12 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make tree cts route eco fill final` | the back end: clock tree and balancing, repair, routing, the ECO round, fill, and the final database with DEF, netlist, abstract LEF, SPEF and GDS; `FILL_INPUT=route` fills the routed database without the ECO round |
 | `make views` | Liberty and flat SDC of the `func` and `func_fresh` modes at SS and FF, one corner per session |
 | `make picture` | the layout picture of the final database |
-| `make signoff` | the whole sign-off run and the project's own checks (clock slew, clock layers, SLVT share, scan flush, floorplan, four-state reset) |
+| `make signoff` | the whole sign-off run and the project's own checks (clock slew, clock layers, SLVT share, scan flush, floorplan, four-state reset); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make script-cases` | each own check of the final database against its bad inputs in `tests/cases/` |
+| `make corner-timing STAGE=cts` | setup and hold of a stage's database with one corner loaded at a time (SS, then FF) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`. A CI run takes about an hour,
-most of it in placement, against an aim of 20 minutes.
+CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`. A CI run takes about 40 minutes
+(38 in a clean clone of commit ea5488e), most of it in placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
