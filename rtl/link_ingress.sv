@@ -139,7 +139,9 @@ module link_ingress #(
     end else if (skid_count == 0) begin
       skid_header[0] <= port_header;
     end
-    if (skid_count == 1 && !go) begin
+    // the second slot is read only with two held, and it fills only from one held without go; loading it on every
+    // cycle with one held keeps the admission decision off its enable
+    if (skid_count == 1) begin
       skid_header[1] <= port_header;
     end
   end
