@@ -154,9 +154,10 @@ for {set index 1} {$index < $trunk_segments} {incr index} {
 }
 
 # H-tree of four levels, M7 north and south, M6 east and west, one buffer per branch at each branch point
-# the third level's buffers are the largest and drive both of the last level's branches, which carry no buffers of
-# their own; each end's taps get buffers of their own in groups of four (below), since one buffer driving a star to
-# all of an end's taps left 48 to 68 ps at the far taps through the wire's resistance
+# the third level's buffers are the largest and drive both of the last level's branches to the ends, where each group
+# of taps has a buffer of its own (below); one buffer driving a star to all of an end's taps left 48 to 68 ps at the
+# far taps, end buffers at their groups' centres left 111 ps at their own inputs on global-routing parasitics, and
+# twenty end buffers on one third-level net left 91 ps
 set points [list [list $centre_x $centre_y $net]]
 set branch_points {}
 set step_x [expr {$core_width / 4}]
@@ -345,7 +346,7 @@ proc add_gate_leaves {gate} {
 set enable_buffer_master BUFx4f_ASAP7_75t_L
 set enable_buffers 0
 
-# the AXI clock gate hangs on the H-tree one level above the taps, with a buffer behind it that drives the leaf
+# the AXI clock gate hangs on the H-tree one level above the taps, with buffers behind it that drive the leaf
 # drivers of the AXI registers, so that those registers are as many stages from the pin as the core's
 set axi_clock_gate u_axi_clk_gate.u_icg
 set axi_clock_gate_level 3
@@ -379,8 +380,8 @@ foreach iterm [$axi_clock_net getITerms] {
     }
 }
 
-# the gate and its buffer stand at the centre of the AXI registers, since from the gate's own place at the east edge
-# the buffer's net spanned 133 um and its far leaves saw 73 ps
+# the gate stands at the centre of the AXI registers, since from its own place at the east edge the net behind it
+# spanned 133 um and its far leaves saw 73 ps
 lassign [centroid [register_items [concat $axi_registers [lmap gate $axi_gates {$gate findITerm CLK}]]]] x y
 lassign [clear_point $x $y] x y
 place_at $axi_gate $x $y
@@ -390,20 +391,34 @@ $gate_output disconnect
 set gate_net [odb::dbNet_create $block clock_axi_gate_net]
 $gate_net setSigType CLOCK
 $gate_output connect $gate_net
-set axi_root_net [add_repeater clock_axi_root $x $y $gate_net $trunk_master]
 set first_driver [llength $leaf_drivers]
 add_free_leaves $axi_registers [list [list $x $y]] clock_axi_leaf
 foreach gate $axi_gates {
     add_gate_leaves $gate
 }
+
+# the AXI leaf drivers are grouped by place, six at most behind one buffer at the group's centre, since one buffer
+# driving all of them across the AXI register area left 85 ps at the far leaves on global-routing parasitics
+set axi_root_fanout 6
+set axi_items {}
 foreach driver [lrange $leaf_drivers $first_driver end] {
     set clock_input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    $clock_input disconnect
-    $clock_input connect $axi_root_net
+    lappend axi_items [list $clock_input {*}[iterm_location $clock_input]]
 }
+set axi_roots 0
+foreach group [bisect $axi_items $axi_root_fanout] {
+    set root_net [add_repeater clock_axi_root_$axi_roots {*}[centroid $group] $gate_net $trunk_master]
+    foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $root_net
+    }
+    incr axi_roots
+}
+$axi_gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
 odb::dbNet_destroy $axi_clock_net
 puts "$axi_clock_gate clocked from [[lindex $branch 2] getName]: [llength $axi_registers] registers,\
-    [llength $axi_gates] gates behind it"
+    [llength $axi_gates] gates and [expr {[llength $leaf_drivers] - $first_driver}] leaf drivers behind it,\
+    $axi_roots buffers"
 
 set first_driver [llength $leaf_drivers]
 add_free_leaves $free_registers $points clock_leaf
@@ -424,7 +439,8 @@ foreach driver [lrange $leaf_drivers $first_driver end] {
     lassign [iterm_location $input] x y
     dict lappend by_point [nearest $x $y $points] [list $input $x $y]
 }
-set end_group_size 4
+set end_group_size 3
+set end_buffers_per_end 4
 set taps {}
 set end_buffers 0
 dict for {point items} $by_point {
@@ -446,9 +462,10 @@ dict for {point items} $by_point {
         lappend taps [list $x $y $tap_net]
         lappend end_taps [list [$tap findITerm A] $x $y]
     }
-    foreach group [bisect $end_taps $end_group_size] {
-        lassign [centroid $group] x y
-        set end_net [add_repeater clock_end_$end_buffers $x $y [lindex $point 2] $trunk_master]
+    set group_size [expr {max($end_group_size, ([llength $end_taps] + $end_buffers_per_end - 1) / $end_buffers_per_end)}]
+    foreach group [bisect $end_taps $group_size] {
+        set end_net [add_repeater clock_end_$end_buffers [lindex $point 0] [lindex $point 1] [lindex $point 2] \
+            $trunk_master]
         foreach item $group {
             [lindex $item 0] connect $end_net
         }
