@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M6 straps take about 6 % of the M6 tracks and M7 carries only the via stacks up to M8, so both keep room for the
+# M6 straps take about 11 % of the M6 tracks and M7 carries only the via stacks up to M8, so both keep room for the
 # clock trunk
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins

@@ -97,7 +97,9 @@ set pdn_rail_pitch 0.54
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
-set pdn_m6_width 0.288
+# wide M6 straps and M9 straps at half the M8 pitch, since a register file's current reached it along up to 15 um of
+# 0.288 um M6 from the nearest stack to M9, and static drop there read 3.8 to 4.0 % in run r07
+set pdn_m6_width 0.576
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
 set pdn_m8_width 1.6
@@ -105,7 +107,7 @@ set pdn_m8_spacing 0.4
 set pdn_m8_pitch 21.6
 set pdn_m9_width 1.6
 set pdn_m9_spacing 0.4
-set pdn_m9_pitch 21.6
+set pdn_m9_pitch 10.8
 set pdn_cut_pitch 0.114
 # cut columns of the stack from M6 to M9, held under M7's 640 nm width
 set pdn_m6_m9_columns 4
