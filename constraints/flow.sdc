@@ -15,6 +15,9 @@ set axi_period [expr {2 * $clk_period}]
 source $constraints_dir/link.sdc
 source $constraints_dir/home.sdc
 source $constraints_dir/axi.sdc
+# the AXI inputs also hold against clk's mean arrival, the reference of the shift modes, where scan_en opens the AXI
+# clock gate and its registers shift on clk
+set_input_delay {*}$core_outside -min 0 -add_delay $axi_inputs
 source $constraints_dir/test.sdc
 source $constraints_dir/reset.sdc
 

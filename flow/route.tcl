@@ -88,7 +88,10 @@ set grt_slew_margin 20
 set grt_cap_margin 10
 set grt_setup_margin 40
 set grt_setup_iterations 40
-set grt_hold_margin 10
+# a tenth of the failing endpoints: with the worst alone (r07), its 40 moves went to one clock-gate enable
+set grt_setup_tns_percent 10
+# r07's sign-off found seven scan links 3.9 ps short of hold at FF after a margin of 10 ps
+set grt_hold_margin 15
 set grt_hold_buffer_percent 3
 set_case_analysis 0 [get_ports scan_en]
 set enable_nets {}
@@ -105,7 +108,8 @@ repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin -max_uti
 foreach net $enable_nets {
     $net setDoNotTouch 0
 }
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 0 -max_iterations $grt_setup_iterations -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_setup_tns_percent \
+    -max_iterations $grt_setup_iterations -verbose
 if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $grt_hold_buffer_percent \
         -allow_setup_violations -verbose} message]} {
     puts "hold repair stopped: $message"
