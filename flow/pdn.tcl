@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M6 straps take about 11 % of the M6 tracks and M7 carries only the via stacks up to M8, so both keep room for the
+# M6 straps take about 10 % of the M6 tracks and M7 carries only the via stacks up to M8, so both keep room for the
 # clock trunk
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $pdn_m9_spacin
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the stack from M6 to M9 keeps at most four cut columns (0.63 um), so that its M7 pad stays inside the deck's 640 nm
+# the stack from M6 to M9 keeps at most four cut columns (about 0.37 um), so that its M7 pad stays inside the deck's 640 nm
 # horizontal width on M7 (M7.W.2): twelve columns gave a pad of 1.54 um
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_cut_pitch -max_columns $pdn_m6_m9_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch

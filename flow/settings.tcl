@@ -97,9 +97,10 @@ set pdn_rail_pitch 0.54
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
-# wide M6 straps and M9 straps at half the M8 pitch, since a register file's current reached it along up to 15 um of
-# 0.288 um M6 from the nearest stack to M9, and static drop there read 3.8 to 4.0 % in run r07
-set pdn_m6_width 0.576
+# M6 straps at the widest width in M6's width table and M9 straps at half the M8 pitch, since a register file's
+# current reached it along up to 15 um of 0.288 um M6 from the nearest stack to M9, and static drop there read 3.8 to
+# 4.0 % in run r07
+set pdn_m6_width 0.544
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
 set pdn_m8_width 1.6
