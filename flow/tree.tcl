@@ -157,7 +157,8 @@ for {set index 1} {$index < $trunk_segments} {incr index} {
 # the third level's buffers are the largest and drive both of the last level's branches to the ends, where each group
 # of taps has a buffer of its own (below); one buffer driving a star to all of an end's taps left 48 to 68 ps at the
 # far taps, end buffers at their groups' centres left 111 ps at their own inputs on global-routing parasitics, and
-# twenty end buffers on one third-level net left 91 ps
+# twenty end buffers on one third-level net left 91 ps; the end buffers are BUFx12, whose input is half a BUFx24's,
+# since eight BUFx24 inputs on one third-level net left up to 54 ps at global routing
 set points [list [list $centre_x $centre_y $net]]
 set branch_points {}
 set step_x [expr {$core_width / 4}]
@@ -397,8 +398,9 @@ foreach gate $axi_gates {
     add_gate_leaves $gate
 }
 
-# the AXI leaf drivers are grouped by place, six at most behind one buffer at the group's centre, since one buffer
-# driving all of them across the AXI register area left 85 ps at the far leaves on global-routing parasitics
+# the AXI leaf drivers are grouped by place, six at most behind one buffer halfway from the gate to the group's
+# centre, since one buffer driving all of them across the AXI register area left 85 ps at the far leaves on
+# global-routing parasitics, and buffers at the groups' centres loaded the gate with up to 95 um of wire
 set axi_root_fanout 6
 set axi_items {}
 foreach driver [lrange $leaf_drivers $first_driver end] {
@@ -407,7 +409,9 @@ foreach driver [lrange $leaf_drivers $first_driver end] {
 }
 set axi_roots 0
 foreach group [bisect $axi_items $axi_root_fanout] {
-    set root_net [add_repeater clock_axi_root_$axi_roots {*}[centroid $group] $gate_net $trunk_master]
+    lassign [centroid $group] group_x group_y
+    set root_net [add_repeater clock_axi_root_$axi_roots [expr {($x + $group_x) / 2}] [expr {($y + $group_y) / 2}] \
+        $gate_net $trunk_master]
     foreach item $group {
         [lindex $item 0] disconnect
         [lindex $item 0] connect $root_net
@@ -464,8 +468,7 @@ dict for {point items} $by_point {
     }
     set group_size [expr {max($end_group_size, ([llength $end_taps] + $end_buffers_per_end - 1) / $end_buffers_per_end)}]
     foreach group [bisect $end_taps $group_size] {
-        set end_net [add_repeater clock_end_$end_buffers [lindex $point 0] [lindex $point 1] [lindex $point 2] \
-            $trunk_master]
+        set end_net [add_repeater clock_end_$end_buffers [lindex $point 0] [lindex $point 1] [lindex $point 2]]
         foreach item $group {
             [lindex $item 0] connect $end_net
         }
