@@ -4,8 +4,8 @@ BACKEND_CPUS ?= 9-14
 # the router's stages take twelve threads, since detailed routing is most of the back end's time
 ROUTE_THREADS := 12
 ROUTE_CPUS ?= 3-14
-stage_threads = $(if $(filter route eco,$(1)),$(ROUTE_THREADS),$(BACKEND_THREADS))
-stage_cpus = $(if $(filter route eco,$(1)),$(ROUTE_CPUS),$(BACKEND_CPUS))
+stage_threads = $(if $(filter route eco_setup eco,$(1)),$(ROUTE_THREADS),$(BACKEND_THREADS))
+stage_cpus = $(if $(filter route eco_setup eco,$(1)),$(ROUTE_CPUS),$(BACKEND_CPUS))
 BACKEND_SETUP := flow/settings.tcl $(FLOW_SDC_FILES) build/grade/key
 BACKEND_SIGNOFF := signoff/calella.toml
 CHECK_DIR := build/checks
@@ -41,7 +41,9 @@ endef
 $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/scan_order.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
-$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key))
+# the ECO round runs in two sessions of one corner each: SS for transition and setup, FF for hold and the route
+$(eval $(call backend_stage,eco_setup,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key flow/eco_load.tcl flow/eco_extract.tcl))
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/eco_setup.odb,$(BACKEND_DIR)/eco_setup.key flow/eco_load.tcl))
 # FILL_INPUT=route fills the routed database without the ECO round, for a sign-off pass that cannot wait for it
 FILL_INPUT ?= eco
 $(eval $(call backend_stage,fill,$(BACKEND_DIR)/$(FILL_INPUT).odb,$(BACKEND_DIR)/$(FILL_INPUT).key))
