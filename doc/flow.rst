@@ -138,7 +138,7 @@ Power grid
      - 1.08
    * - M6
      - straps over core and macros
-     - 0.288
+     - 0.544
      - 10.8
    * - M8
      - mesh
@@ -147,14 +147,17 @@ Power grid
    * - M9
      - mesh and block pins
      - 1.6
-     - 21.6
+     - 10.8
 
-M7 carries only the via stacks from M6 to M9, and the M6 straps take about 6 % of the M6 tracks, so both layers keep
+M7 carries only the via stacks from M6 to M9, and the M6 straps take about 10 % of the M6 tracks, so both layers keep
 their tracks for the clock trunk. The stacks use a cut pitch of 0.114 um, and the M8 to M9 vias use the same pitch, to
-keep the cut spacing of V6 to V8. A stack keeps at most four cut columns, so that its M7 pad stays 0.63 um across,
+keep the cut spacing of V6 to V8. A stack keeps at most four cut columns, so that its M7 pad stays about 0.37 um across,
 inside the deck's 640 nm limit on M7's horizontal width (M7.W.2); run r05's stacks had twelve columns and broke it.
 The macros' own M5 straps come from run r05's sign-off, where each register file, 8.4 um wide, met one core strap a
-net and dropped 4.7 % against the 2 % limit. The grid is checked for connectivity with ``check_power_grid``. Its spacing against
+net and dropped 4.7 % against the 2 % limit. The wide M6 straps and the M9 pitch come from run r07's sign-off, where
+the register files still dropped 3.8 to 4.0 %, their current running along up to 15 um of 0.288 um M6 to the nearest
+stack, and from a drop trial on r07's tree-stage database with the macros' power alone (1.60 % on VDD and 1.48 % on VSS
+at the north register file, against 3.73 % and 3.88 % with the old grid). The grid is checked for connectivity with ``check_power_grid``. Its spacing against
 the DRC deck and its drop are judged only at sign-off.
 
 Placement
@@ -269,10 +272,13 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` a
   of 20 % of the instances, then the scan enable paths with ``scan_en`` free.
 * ``route`` repairs transition, setup and hold on placement parasitics with margins for global routing, then holds
   the clock nets above the leaf drivers to M6 and M7 with double spacing and routes on 12 threads.
-* ``eco`` repairs slew, setup and hold on parasitics extracted from the routed layout and routes the changed nets
-  again, with unchanged cells locked through legalization, within a bound of 400 added cells. On r05 it added 11,901
-  hold buffers and on r07 57 cells, and both times its detailed route crashed after connectivity errors on unchanged
-  nets, so the stage is open; ``FILL_INPUT=route`` fills the routed database without it.
+* ``eco`` runs in three sessions on the routed database. The first extracts its parasitics and writes them as SPEF,
+  since extraction drops the router's patches from the database in memory (r07's round extracted and routed in one
+  session, and its detailed route met millions of violations on unchanged nets). The second loads SS alone and
+  repairs transition (with ``scan_en`` free, since sign-off counts the scan enable tree in every mode) and setup on
+  every failing endpoint. The third loads FF alone and repairs hold. The round adds at most 400 cells, locks every
+  unchanged cell through legalization, removes the wires of each net on a changed cell, routes those nets globally
+  and in detail, and fails on any unrouted net or routing violation.
 * ``fill`` places fillers of both threshold voltages and connects supplies; ``final`` writes the final database, its
   DEF and the GDS that sign-off reads.
 

@@ -514,6 +514,21 @@ synthesis).
 Placement and repair raise the utilization to about 56 % (r04), which leaves room for the clock tree, hold repair and
 routing. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 7d6d690
+     - ``link_ingress``: the second skid slot loads on every cycle with one header held, not only when the held header
+       is not admitted. The slot is read only with two held, and it fills from one held only without admission, so
+       the outputs are unchanged.
+     - Sign-off of run r07, setup at SS in ``func``: the worst endpoint was the slot's clock-gate enable at -40.5 ps,
+       through the admission decision (20 levels from ``entry_header[10]``).
+
 Floorplan
 ---------
 
@@ -617,7 +632,9 @@ Layers and power grid
 
 Signals and clocks route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps
 over the core and the macros (macro power pins are on M4), and an M8 and M9 mesh whose M9 straps are the block's supply
-pins. The M6 strap pitch leaves free M6 tracks along the trunk and the horizontal H-tree branches, and M7 carries no
+pins. The M6 straps are 0.544 um wide, the widest in M6's width table, at a 10.8 um pitch, and the M9 straps stand
+10.8 um apart, since a register file's current otherwise runs along up to 15 um of M6 to the nearest stack to M9 (run
+r07 read 3.8 to 4.0 % there). The M6 straps leave about 87 % of the M6 tracks free along the trunk and the horizontal H-tree branches, and M7 carries no
 straps. Static IR drop is at most 2 % per rail, counted from the M9 pins. The macros draw 17.4 mW. The logic's power
 is to come from the activity of the testbench's sustained workload run, and no power figure has been computed yet.
 
@@ -699,7 +716,7 @@ Below the H-tree the structure follows the load. A flop's clock pin is 0.46 fF a
      - the third level's buffers (``BUFx24``) drive both branches of the fourth level to the ends
    * - end buffers
      - ``BUFx24``
-     - an end's taps in groups of at most four, a buffer at each group's centre
+     - at the end itself, one for each group of at least three of the end's taps, at most four an end
    * - taps
      - ``BUFx24``
      - the leaf drivers nearest each end in clusters of at most 14, a tap at each cluster's centre
@@ -724,9 +741,11 @@ A clock gate's enable is checked against the gate's own clock, one stage before 
 setup time (about 61 ps at SS) is about 40 ps more than a flop's. Enable paths therefore have about 80 ps less than
 register-to-register paths at SS.
 
-The AXI clock gate, on which ``axi_clk`` is declared, stands at the centre of the AXI registers and hangs on the nearest
-third-level branch point, with a ``BUFx24`` behind it that drives the AXI registers' leaf drivers. Its registers are
-therefore as many stages from the pin as the core's.
+The AXI clock gate (``ICGx5``), on which ``axi_clk`` is declared, stands at the centre of the AXI registers and hangs
+on the nearest third-level branch point. Behind it, the AXI registers' leaf drivers are grouped by place, at most six
+to a ``BUFx24`` at the group's centre. Its registers are therefore as many stages from the pin as the core's. End
+buffers at their groups' centres (run r07) put up to 20 buffer inputs on one third-level net and 111.6 ps of
+transition at global routing, and one buffer behind the AXI gate for every AXI leaf driver left 85 ps (run r08).
 
 From the pin to a register there are eight stages: the entry buffer, the trunk repeater, three branch levels, the end
 buffer, the tap and the leaf driver. Run r07 reads the sink arrivals at SS aged as 321, 334 and 353 ps (5 %, median and
