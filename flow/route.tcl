@@ -90,8 +90,9 @@ set grt_setup_margin 40
 set grt_setup_iterations 40
 # a tenth of the failing endpoints: with the worst alone (r07), its 40 moves went to one clock-gate enable
 set grt_setup_tns_percent 10
-# r07's sign-off found seven scan links 3.9 ps short of hold at FF after a margin of 10 ps
-set grt_hold_margin 15
+# the ECO round takes the last few hold misses after extraction: a margin of 15 ps in the stopped run r09 met 9,213
+# endpoints and ran out of its 3 % of buffers after 4,144, where 10 ps in r07 met 858 and took 914
+set grt_hold_margin 10
 set grt_hold_buffer_percent 3
 set_case_analysis 0 [get_ports scan_en]
 set enable_nets {}
