@@ -158,7 +158,9 @@ for {set index 1} {$index < $trunk_segments} {incr index} {
 # of taps has a buffer of its own (below); one buffer driving a star to all of an end's taps left 48 to 68 ps at the
 # far taps, end buffers at their groups' centres left 111 ps at their own inputs on global-routing parasitics, and
 # twenty end buffers on one third-level net left 91 ps; the end buffers are BUFx12, whose input is half a BUFx24's,
-# since eight BUFx24 inputs on one third-level net left up to 54 ps at global routing
+# since eight BUFx24 inputs on one third-level net left up to 54 ps at global routing; with their smaller input an
+# end takes up to six of them, for groups of two taps or more, which kept both the end buffers' and the taps' inputs
+# under 41 ps at placement where groups of three, four an end, left 35 of 202 taps over 38 ps
 set points [list [list $centre_x $centre_y $net]]
 set branch_points {}
 set step_x [expr {$core_width / 4}]
@@ -443,8 +445,8 @@ foreach driver [lrange $leaf_drivers $first_driver end] {
     lassign [iterm_location $input] x y
     dict lappend by_point [nearest $x $y $points] [list $input $x $y]
 }
-set end_group_size 3
-set end_buffers_per_end 4
+set end_group_size 2
+set end_buffers_per_end 6
 set taps {}
 set end_buffers 0
 dict for {point items} $by_point {
