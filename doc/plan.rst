@@ -715,8 +715,8 @@ Below the H-tree the structure follows the load. A flop's clock pin is 0.46 fF a
      - none
      - the third level's buffers (``BUFx24``) drive both branches of the fourth level to the ends
    * - end buffers
-     - ``BUFx24``
-     - ``BUFx12`` at the end itself, one for each group of at least two of the end's taps, at most six an end
+     - ``BUFx12``
+     - at the end itself, one for each group of at least two of the end's taps, at most six an end
    * - taps
      - ``BUFx24``
      - the leaf drivers nearest each end in clusters of at most 14, a tap at each cluster's centre
