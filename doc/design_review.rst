@@ -8,7 +8,8 @@ plan. R17 to R22 were found later, by the testbench and the protocol models, and
 fix says. C1 to C12 are the failing cases of run r05, the first routed pass, that changed the back end: a new clock
 tree (trunk, H-tree, taps, and leaf buffers and cloned clock gates as leaf drivers), the power grid, the ECO stage and
 CI. Run r07, the closure run on the new tree, decides those still open. D1 to D7 came from a reading of the changed
-clock distribution and scan order on r07's first tree, measured on its tree-stage database.
+clock distribution and scan order on r07's first tree, measured on its tree-stage database, and D8 to D11 from a
+reading of r09's changes to the grid, the tree ends, the AXI clock and the ingress skid.
 
 Testbench runs are named by their ``+test`` plusarg. The status column gives the result of the sign-off bench run on
 the RTL of commit a94c515 with the testbench of commit 844188a, in which all 12 runs passed, and of the runs recorded in
@@ -390,3 +391,36 @@ error.
      - The shift modes leave ``scan_en`` free (C6). The net count is open.
      - sign-off timing of the shift modes
      - fixed for the shift modes; the tree report's leaf-net count stays low
+   * - D8
+     - M6 strap width. The wider M6 straps of run r09 are 0.576 um, which is not in the width table of M6 (0.032,
+       0.16, 0.288, 0.416, 0.544 um) and is an even multiple of 32 nm, which M6.W.3 forbids.
+     - serious
+     - Straps of 0.544 um; the drop trial on them reads 1.64 % and 1.51 % at the north register file (macros only).
+     - sign-off drc and ir on run r10
+     - fixed in r10's grid
+   * - D9
+     - AXI gate's net. With a buffer at each AXI group's centre, the gate at ``ICGx5`` drives three ``BUFx24``
+       inputs up to 95 um apart (r07's placement): 67.5 to 70.1 ps at placement and up to 78.2 ps at global routing,
+       and 50 to 52 ps in r09, over the 45 ps clock limit. The tree's sizing never reads the gate's own net.
+     - serious
+     - The buffers stand halfway between the gate and their groups (34.9 ps at placement on r09's placement).
+     - ``scripts/clock_slew`` on run r10
+     - fixed in r10's tree
+   * - D10
+     - End-buffer inputs. Judged against the 70 ps data limit in trial r08, the ends' ``BUFx24`` buffers load the
+       third-level nets so that 41 of their inputs read up to 54 ps at global routing in r09, over the 45 ps clock
+       limit.
+     - serious
+     - ``BUFx12`` end buffers, up to six an end for groups of two taps or more (40.2 ps at the end buffers and
+       37.6 ps at the taps at placement).
+     - ``scripts/clock_slew`` on run r10
+     - fixed in r10's tree
+   * - D11
+     - Skid enable. The second slot now loads on every cycle with one header held. Worked by hand over every
+       ``skid_count`` step, it differs only where the slot is not read next; a co-simulation of the old and new
+       ingress (four seeds of two million cycles with random resets) saw no output differ, and a wrong enable was
+       caught at once.
+     - none
+     - None needed.
+     - the sign-off bench (15 of 15) and equivalence of r10's netlist to the RTL
+     - holds
