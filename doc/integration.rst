@@ -56,10 +56,10 @@ along the edge from the die's lower left corner (x on the north and south edges,
      - 7.84 to 63.13 for scan, 66.83 to 80.75 for the controls and ``clk``, 82.04 to 155.15 for AXI4-Lite
    * - top
      - M9
-     - 22
-     - ``VDD`` and ``VSS``, 11 straps each, 1.6 um wide and 159.3 um long, each ``VSS`` strap 2 um west of a ``VDD``
-       strap and the pairs 21.6 um apart
-     - across the die from x = 11.62 to 231.22
+     - 44
+     - ``VDD`` and ``VSS``, 22 straps each, 1.6 um wide and 159.3 um long, each ``VSS`` strap 2 um west of a ``VDD``
+       strap and the pairs 10.8 um apart
+     - across the die from x = 6.22 to 236.62
 
 The homes' own pins should be placed in the same order, so that no home net crosses another. ``clk`` sits at the
 middle of the east edge (y = 80.75), beside the entry buffer of the block's clock trunk. The exact pin rectangles are

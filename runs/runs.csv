@@ -35,3 +35,7 @@ r07,ec384c7,route,384,139078,22346,2423,,238.95x159.30,,-67.8,,,0,0,repair on pl
 r07,9e3b084,signoff,384,133239,22346,2423,19431,238.95x159.30,,-40.5,,-13.6,0,0,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; open slack (setup -40.5 ps SS 57 endpoints; hold -3.9 ps FF func 7 endpoints and -13.6 ps FF shift at AXI inputs); electrical 160 pins at SS (worst 100 ps end-buffer inputs); IR 3.81 % / 4.00 %; drc and clocks pass; clock_slew 632 over; clock_layers 1423 pieces; slvt 1.87 %
 r07,5f20824,eco,384,,22346,2423,,238.95x159.30,,,,,,,bound of 400 cells: 57 added (38 hold buffers) and 1760 nets marked; detailed route reached 4.4 million violations and crashed (exit 139); no database
 r08,9e3b084,global route,384,,22346,2423,,238.95x159.30,,-66.1,,3.3,0,not run,trial: end buffers at the H-tree ends (at most four an end); arrivals 318 / 332 / 341 ps; 6 clock pins over 70 ps at global routing (r07: 27); not routed
+r07,f3ac666,eco,384,,22346,2423,,238.95x159.30,,5.3,,4.6,,0,ECO round of three sessions on r07's routed database (trial beside the flow): SS setup -40.5 ps (57 endpoints) to +5.3 ps estimated with 20 cells; FF hold -19.2 ps (39 endpoints) to +4.6 ps extracted with 164 buffers; 828 nets rerouted; detailed route clean in 18.5 minutes (8 threads); not signed off
+r09,cf21d21,tree,384,,22346,2385,,238.95x159.30,,,,,,not run,end buffers at the H-tree ends; AXI roots at group centres; arrivals 318 / 332 / 340 ps at SS; 2716 of 22338 links between leaf nets
+r09,cf21d21,cts,384,133619,22346,2385,,238.95x159.30,,-111.6,-1583,4.3,,not run,SS and FF in one session; worst u_axi_regs.event_count[2][31]_reg; 3729 hold buffers
+r09,cf21d21,global route,384,,22346,2385,,238.95x159.30,,-61.5,,8.3,0,not run,hold margin 15 ps (9213 endpoints; 4144 buffers; budget reached); M6 0.576 um straps outside the width table; stopped in detailed routing
