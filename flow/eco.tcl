@@ -56,7 +56,20 @@ global_route -congestion_iterations 100 -verbose
 set hold_added [expr {[dict size $after_cells] - [dict size $before_cells]}]
 puts "eco: [expr {$setup_added + $hold_added}] cells added, $rerouted nets rerouted"
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+# the router can stop on a pin of an unchanged cell that a new neighbour leaves without an access point (DRT-1231,
+# r10); the round then removes every signal wire and routes the whole design again along fresh global routes
+set full_reroute 0
+if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "detailed route of the changed nets stopped: $message"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_iterations 100 -verbose
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    set full_reroute 1
+}
 set antenna_rounds 0
 while {[check_antennas -report_file $build_dir/eco_antenna.rpt] > 0 && $antenna_rounds < 3} {
     repair_antennas
@@ -101,5 +114,6 @@ puts $report "hold_misses $after_hold_misses"
 puts $report "cells_added [expr {$setup_added + $hold_added}]"
 puts $report "nets_rerouted $rerouted"
 puts $report "hold_repair_stop $hold_stop"
+puts $report "full_reroute $full_reroute"
 puts $report "drc_markers $drc_markers"
 close $report
