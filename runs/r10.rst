@@ -116,3 +116,22 @@ detailed route reached 116 violations in its second pass and stopped with DRT-12
 ``u_tracker.buffer_header[514]_reg/SE``, a pin of an unchanged register that a new neighbour left without an access
 point. Since commit 67fbf02 the round then removes every signal wire and routes the whole design again along fresh
 global routes.
+
+The round was then run again beside ``make``, with the same script (commit 67fbf02), inputs and thread count, in a
+folder of its own. Its detailed route of the changed nets stopped on the same pin after 10 minutes, as before. It then
+removed every signal wire, routed the design globally (no overflow) and in detail for 45 minutes, and ended with 92
+violations that did not fall over the last 40 passes: 35 end-of-line keep-outs, 22 shorts, 13 spacing, 6 end-of-line
+spacing, 5 cut spacing and 11 to recheck, spread over the die. The route stage, routing the same design from scratch
+in a fresh session, had ended with 2. Two causes are possible and neither was tested: the router's state after the
+stopped pass in the same session, and the 124 cells that legalization put beside locked neighbours. The round failed
+on the count, as it must, so no ECO database exists and the sign-off above is of the routed database.
+
+The same round on r07's routed database (trial beside the flow, ``runs/runs.csv``) did converge: 184 cells, 828 nets
+routed again in 18.5 minutes with no violation, and hold at FF from -19.2 ps to +4.6 ps after extraction. Its setup
+figure is an estimate, since that database was not signed off.
+
+What was not run
+----------------
+
+The ECO round's figures on r10 are estimates from its sessions. No second sign-off ran. ``make views-check`` and
+``make clock-layer-report`` ran on the routed database's views (below, where they finished in time).

@@ -7,50 +7,49 @@ retry queues, and a source that is refused too often is given a reserved tracker
 Completions and reject records return to the adapter on a 64-bit port, and thresholds, quotas and counters sit behind
 an AXI4-Lite slave. The block is flat, on ASAP7, with 13 SRAM macros, and is closed at 900 MHz at SS with aging derates.
 
-![placed design by unit, run r07](runs/r07_cts_units.png)
+![placed design by unit, run r10](runs/r10_cts_units.png)
 
-The picture is run r07's database after the clock tree (`make unit-picture STAGE=cts`): registers coloured by unit
+The picture is run r10's database after the clock tree (`make unit-picture STAGE=cts`): registers coloured by unit
 (the flat netlist keeps the unit only in register names, so other cells are grey), the SRAM macros (tracker banks in
 the centre, retry queues north and south, age tables east, the reservation record west), the pins on the die edges,
 and the clock trunk, H-tree and taps drawn as straight lines from each buffer to the buffers that it drives.
 
-**The block is not signed off.** Run r07 (`runs/r07.rst`) took the frozen RTL through placement, the flow's own clock
-tree, repair, routing and fill to a GDS, and `make signoff` gave SIGNOFF FAIL: setup at SS, hold at FF and in the shift
-modes, data and clock transition and static IR drop are open, and `scripts/clock_slew` and `scripts/clock_layers`
-fail. Every miss is in `signoff/pending` with its figure and cause. The ECO round crashed in its detailed route, so
-the signed-off database is the routed one.
+**The block is not signed off.** Run r10 (`runs/r10.rst`) took the RTL through placement, the flow's own clock tree,
+repair, routing and fill to a GDS, and `make signoff` gave SIGNOFF FAIL. The static drop, the layout rules, LVS and
+every clock check of sign-off pass. Setup at SS, hold at FF, data transition and two router markers are open, and
+`scripts/clock_slew` and `scripts/clock_layers` fail. Every miss is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures of the layout come from run r07: its stages ran at commits 36b08dd (placement), a2c7acb (tree), 66fbe63
-(tree-stage repair) and ec384c7 (route), and its sign-off at commit 9e3b084, recorded in `runs/signoff.csv`. Run r05
-is the first full pass, for comparison (`runs/r05.rst`).
+Figures of the layout come from run r10: its stages from synthesis to routing ran the scripts of commit 70faf0e, and
+its sign-off of the routed database (`make signoff FILL_INPUT=route SIGNOFF_ARGS=--record`) ran at commit 7dd2bd1,
+recorded in `runs/signoff.csv`. Run r07 is the pass before it, for comparison (`runs/r07.rst`).
 
-| target | specification | measured (r07) | r05 | source |
+| target | specification | measured (r10) | r07 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r07 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r10 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r07 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 19 of 20 | same | sign-off of r07 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | -40.5 ps on 57 endpoints; not met | -56.7 ps on 498 | sign-off of r07 |
-| hold in every mode and corner | met | func met at SS and TT, -3.9 ps at FF (7 scan links); shift -7.6 / -10.5 / -13.6 ps at SS / TT / FF at the AXI inputs; not met | -85.8 ps SS, -55.7 ps FF | sign-off of r07 |
-| clock insertion | about 300 ps at SS aged | 321 / 334 / 353 ps (5 %, median, 95 %), 8 stages to every register | 452 / 464 / 476 ps | r07 tree stage, placement parasitics |
-| tree-stage hold buffers | about 2 % of instances | 3,392 (2.5 %) | 25,996 (r06) | r07 tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow, 0 detailed-routing violations, 36 minutes | same, 2 h 40 min | r07 route stage |
-| data transition | 70 ps | 160 pins over at SS, worst 100 ps at clock end-buffer inputs; not met | 740 pins, 216 ps | sign-off of r07 |
-| clock checks of sign-off | every clock pin within limits | pass | 5 pins over at TT | sign-off of r07 |
-| clock transition | 45 ps in every mode and corner | 632 pin slews over, worst 100.0 ps at `clock_end_52/A`; not met | 300 over, 75.1 ps | `scripts/clock_slew` on r07's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,423 pieces below M6, 1,221 of them on the tap nets; not met | 5,857 | `scripts/clock_layers` on r07's final database |
-| layout rules | no deck violation | pass; LVS passes | 71 M7.W.2 markers | sign-off of r07 |
-| static IR drop | at most 2 % per rail | 3.81 % VDD, 4.00 % VSS at the retry-queue register files; not met | 4.67 %, 4.35 % | sign-off of r07 |
-| power | from the workload's activity | 94.9 mW (macros as their views and assumed figures state) | 96.3 mW | sign-off of r07 |
-| SLVT share | at most 25 % of cells | 1.87 % (2,493 of 133,239) | 1.20 % | `scripts/slvt_share` on r07's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r07 |
-| scan | 8 chains, with clock gating | 8 chains of 2,789 to 2,802 flops, 898 clock gates (2,423 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | stitched by placement | `scripts/scan_flush` on r07's final database |
-| size | about 50,000 cells (estimate) | 104,213 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r07 |
-| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | 38 minutes | see below |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r10 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r10 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | -37.6 ps on 142 endpoints; not met | -40.5 ps on 57 | sign-off of r10 |
+| hold in every mode and corner | met | -2.4 ps at FF on 4 scan links in func and shift; the AXI inputs in shift are met; not met | -13.6 ps | sign-off of r10 |
+| clock insertion | about 300 ps at SS aged | 316 / 330 / 339 ps (5 %, median, 95 %), 8 stages to every register | 321 / 334 / 353 ps | r10 tree stage, placement parasitics |
+| tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | 3,392 (2.5 %) | r10 tree stage |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; detailed route in 36 minutes with 2 end-of-line markers on M4, which sign-off's routing item fails | clean | r10 route stage and sign-off |
+| data transition | 70 ps | 113 pins over at SS, worst 85.4 ps; not met | 160 pins, 100 ps | sign-off of r10 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r10 |
+| clock transition | 45 ps in every mode and corner | 104 pin slews over, all at SS, worst 49.2 ps at `u_free_list.free[360]_reg/CLK`; not met | 632 over, 100.0 ps | `scripts/clock_slew` on r10's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6, 1,342 of them on the tap nets; not met | 1,423 | `scripts/clock_layers` on r10's final database |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r10 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 3.81 %, 4.00 % | sign-off of r10 |
+| power | from the workload's activity | 94.5 mW (macros as their views and assumed figures state) | 94.9 mW | sign-off of r10 |
+| SLVT share | at most 25 % of cells | 1.76 % (2,339 of 133,155) | 1.87 % | `scripts/slvt_share` on r10's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r10 |
+| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r10's final database |
+| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | 104,213 | `synth_cells` in the sign-off of r10 |
+| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | 31 minutes | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -58,32 +57,30 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r07: the clock checks of sign-off, the layout rules (the four-column supply stacks), port buffers on every
-input and output, scan enable timing in the shift modes, chain order by leaf net (2,749 of 22,338 links between leaf
-nets, against 19,867), tree-stage hold repair within 2.5 % of the instances, and a routed layout in 36 minutes.
+Closed in r10: the static drop (M6 straps at 0.544 um and M9 straps 10.8 um apart), hold at the AXI inputs in the
+shift modes, the clock-gate enable that led r07's setup report (a post-freeze RTL change, see the specification's RTL
+freeze section), the clock end-buffer transition (100 ps in r07), and the ECO round's crash on unchanged nets (it
+extracts in a session of its own; on r07's database it then routed clean). Closed in r07 and kept: the clock checks of sign-off, the layout rules, port
+buffers, scan enable timing in the shift modes, chain order by leaf net.
 
 Open, each in `signoff/pending`:
 
-- Setup at SS misses by 40.5 ps on 57 endpoints. The worst path is the enable of one clock gate, behind 20 levels of
-  logic, whose cloned members lie far apart; an enable has about 80 ps less than a register path.
-- Hold misses by up to 13.6 ps at the AXI inputs in the shift modes, which lose the AXI gate's common path when
-  `scan_en` opens it, and by 3.9 ps at 7 scan links at FF in `func`.
-- 160 pins over the 70 ps transition at SS and 632 clock pins over 45 ps over all modes and corners, mostly the
-  inputs of the clock end buffers. Trial r08 (`runs/r08.rst`, to global routing only) moves those buffers to the
-  H-tree ends and leaves 6 clock pins over 70 ps, at the AXI root net; it is not in the flow.
-- 1,423 wire pieces below M6 on the clock nets above the leaves, 1,221 of them on the tap nets, where the router
+- Setup at SS misses by 37.6 ps on 142 register paths in the ingress and dispatch, which the route stage's repair on
+  placement parasitics did not reach. The ECO round's SS session estimates -2.3 ps on two endpoints after 36 cells.
+- Hold misses by 2.4 ps at 4 scan links at FF.
+- 113 pins over the 70 ps transition at SS, data and scan enable pins.
+- Two end-of-line markers of the router on M4 at a register file's pins.
+- 104 clock pin slews over 45 ps at SS, worst 49.2 ps, at leaf nets and two third-level branch inputs.
+- 1,522 wire pieces below M6 on the clock nets above the leaves, 1,342 of them on the tap nets, where the router
   joins neighbouring leaf drivers' pins on M2 to M5.
-- Static drop of 3.81 % and 4.00 % at the retry-queue register files against 2 %.
-- The ECO round (`flow/eco.tcl`) added 57 cells on r07 within its bound of 400 and crashed in its detailed route, as
-  on r05, after connectivity errors on nets that it had not changed.
-- CI takes 31 minutes against 20, 20 of them in timing-driven global placement.
-- Clock insertion is 334 ps at the median against about 300.
-- The RTL is frozen at commit a94c515 (see the specification's RTL freeze section). The outline it gives is a die of
-  242.19 by 161.46 um (39,104 um2).
+- The ECO round does not converge on r10. Its detailed route of the changed nets stopped on a pin without an access
+  point, and its full second route ended with 92 violations, so the signed-off database is the routed one. The same
+  round on r07's routed database routed clean in 18.5 minutes and met hold at FF.
+- CI takes 31 minutes against 20, most of them in timing-driven global placement and synthesis.
+- Clock insertion is 330 ps at the median against about 300.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
-- The bad inputs of the own checks were last run on r05's final database (`runs/r05.rst`); `clock_slew` and
-  `clock_layers` fail on the clean database too, so their cases add misses rather than turn a pass into a fail.
+- The bad inputs of the own checks were last run on r05's final database (`runs/r05.rst`).
 
 ## Using the repository
 
@@ -113,11 +110,10 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
 `THREADS=8`. The function checks run beside the flow, which stops after global placement. A clean clone of commit
-963f35d with an empty HOME, pinned to nine cores (`THREADS=8`, flow on eight of them), passed in 1,848 s (31 minutes)
-against an aim of 20: the function lane took 603 s, and the flow lane 1,532 s to global placement, of which timing-driven
-global placement alone took 20 minutes, then 313 s for its checks (290 s of them in the early sign-off run). The
-place-and-route run r07 shared the machine's other cores meanwhile. An earlier clone of ff94cb6 on three cores with
-`THREADS=3` took 41 minutes. The die-area goal is judged by `make signoff`, since CI builds no routed layout.
+903630d with an empty HOME passed in 1,876 s (31 minutes) against an aim of 20: the function lane took 595 s, and the
+flow lane 1,573 s to global placement, of which synthesis took about 6 minutes and timing-driven global placement
+most of the rest, then 300 s for its checks (274 s of them in the early sign-off run). Run r10's route stage shared
+the machine meanwhile. The die-area goal is judged by `make signoff`, since CI builds no routed layout.
 
 ## Layout of the repository
 
@@ -137,11 +133,10 @@ place-and-route run r07 shared the machine's other cores meanwhile. An earlier c
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r07's routed and filled layout, built by the flow of
-commit ec384c7 and checked by `make signoff FILL_INPUT=route` at commit 9e3b084, whose verdict was SIGNOFF FAIL (23
-checks passed; open: slack, electrical and IR drop; the failed drc, clocks and record items failed only on pending
-rows that no longer matched a miss, which are now removed). Its figures are in the table above and in
-`runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`. `signoff run --release` was not
-run, since the run did not pass. The hand-off views were built from that database by `make views` within `make
-signoff`, and `make views-check FILL_INPUT=route` passed on them in all four modes.
-
+Release 1.0 is not signed off. The release database is run r10's routed and filled layout, built by the flow scripts
+of commit 70faf0e and checked by `make signoff FILL_INPUT=route SIGNOFF_ARGS=--record` at commit 7dd2bd1, whose
+verdict was SIGNOFF FAIL (24 checks passed; open: slack and electrical; failed: routing, on two router markers, and
+ir, only on a pending row that no longer matched a miss, which is now removed). Its figures are in the table above and
+in `runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`. `signoff run --release` was
+not run, since the run did not pass. The hand-off views were built from that database by `make views` within `make
+signoff`.
