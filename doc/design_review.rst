@@ -234,9 +234,10 @@ error.
      - A trunk and H-tree of placed repeaters on M6 and M7 down to the taps, with clock buffers and cloned clock gates
        as leaf drivers level with each other, and no delay chains.
      - ``make clock-arrival`` on the final database, at SS and FF
-     - open, improved. r07's tree has eight stages to every register and reads 321 / 334 / 353 ps at SS (5 %, median,
-       95 %, tree stage), against r05's 452 / 464 / 476 ps; the aim of about 300 ps is not reached, since the trunk
-       needs its repeater (``runs/r07.rst``).
+     - open, improved. r10's tree has eight stages to every register and reads 316 / 330 / 339 ps at SS (5 %, median,
+       95 %, tree stage; r07: 321 / 334 / 353, r05: 452 / 464 / 476 ps), and ``make clock-arrival`` reads a mean of
+       299.1 ps at SS on its routed database; the aim of about 300 ps is met at the mean, not at the median of the
+       tree-stage estimate (``runs/r10.rst``).
    * - C2
      - Scan order and tree-stage hold buffers. Chains are stitched at placement, before the tree, so a chain link
        joins flops on different leaf nets. In r05's first tree 11,914 of 12,559 hold misses with ``scan_en`` low were
@@ -245,8 +246,9 @@ error.
      - Order the chains after the tree, leaf cluster by leaf cluster, so that a link joins two flops on one leaf net,
        and give a link between branches with large skew a lockup latch.
      - the hold buffers of the tree stage, and ``scripts/scan_flush`` on the final database
-     - fixed. 2,749 of 22,338 links join different leaf nets in r07 (r06: 19,867), and the tree stage added 3,392
-       hold buffers, 2.5 % of the instances (r06: 25,996); the aim was about 2 %.
+     - fixed. 2,716 of 22,338 links join different leaf nets in r10 (r07: 2,749, r06: 19,867), and the tree stage
+       added 3,647 hold buffers, 2.7 % of the instances (r07: 3,392, r06: 25,996); the aim was about 2 %, and
+       ``scripts/scan_flush`` passes on r10.
    * - C3
      - Input hold and port buffers. The link header input registers clock at 471 ps late at SS, against a port budget
        whose reference register clocks at 380 ps early, so an input needs about 100 ps of delay. Sign-off of r05
@@ -255,8 +257,8 @@ error.
      - Buffer every input and output at placement, and give the input ports their hold delay ahead of the budget
        that hold repair spends on the rest.
      - sign-off hold at SS, TT and FF, and its check of a buffer at each port
-     - open, improved. Every port has a buffer, and sign-off of r07 meets hold at the link, home and AXI inputs in
-       ``func`` at SS, TT and FF; in the shift modes the AXI inputs miss by up to 13.6 ps at FF.
+     - fixed. Every port has a buffer, and sign-off of r10 meets hold at every input in all four modes at SS, TT and
+       FF (r07: the AXI inputs missed by up to 13.6 ps in the shift modes); the only hold misses are 4 scan links.
    * - C4
      - Setup by path class. Sign-off of r05 misses setup by 56.7 ps at SS aged on 498 endpoints, worst from the link
        port header register to the per-entry source flops, and the tree stage read 45 ps better than global routing.
@@ -264,8 +266,9 @@ error.
      - Reach global routing with about 60 ps of setup margin at SS, and repair each class (link ports, tracker read
        and crossbar, credit loop, source and tag flops) on extracted parasitics.
      - sign-off setup of ``func`` at SS, with the worst path of each class
-     - open, improved. Sign-off of r07 misses setup by 40.5 ps at SS on 57 endpoints (r05: 56.7 ps on 498); the
-       worst class is a clock-gate enable behind 20 levels of logic (``runs/r07.rst``).
+     - open, improved. The clock-gate enable class of r07 is removed by an RTL change (commit 7d6d690). Sign-off of
+       r10's routed database misses setup by 37.6 ps at SS on 142 register paths (r07: 40.5 ps on 57, r05: 56.7 ps on
+       498); the ECO round estimates -2.3 ps but did not route clean (``runs/r10.rst``).
    * - C5
      - Data transition. Sign-off of r05 finds 740 pins over 70 ps at SS, worst 216 ps at a clock-gate enable and
        208 ps at ``scan_out[1]``, because nothing repaired slew on extracted parasitics after the ECO round crashed.
@@ -273,8 +276,8 @@ error.
      - Repair slew on routed parasitics, with a buffer of its own for each ``scan_out`` and for each high-fanout
        enable.
      - sign-off's electrical check at SS, TT and FF
-     - open, improved. Sign-off of r07 finds 160 pins over 70 ps at SS (r05: 740), worst 100 ps at the clock
-       end-buffer inputs.
+     - open, improved. Sign-off of r10 finds 113 pins over 70 ps at SS (r07: 160, r05: 740), worst 85.4 ps, none of
+       them a clock end-buffer input.
    * - C6
      - ``scan_en`` timed in the shift modes. Every sign-off mode holds ``scan_en`` by case analysis, so no mode times
        its distribution, and the flow's multicycle of nine core cycles on ``scan_en`` rests on timing that is not run.
@@ -292,7 +295,7 @@ error.
      - The new tree has no delay chains and no tree-builder nets above the leaf drivers, and the router holds every
        net above them to M6 and M7.
      - ``make clock-layer-report`` (``scripts/clock_layers``) on the final database
-     - open, improved. r07's final database has 1,423 pieces below M6 on the tap nets (r05: 5,857).
+     - open. r10's final database has 1,522 pieces below M6, 1,342 on the tap nets (r07: 1,423, r05: 5,857).
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.
@@ -300,16 +303,16 @@ error.
      - Build the tree to meet 45 ps at SS, with leaf drivers sized for their clusters and clock gates cloned where a
        gate has more registers than one cluster.
      - ``scripts/clock_slew`` at every mode and corner, and sign-off's clock check
-     - open. Sign-off's clock checks pass on r07, but ``scripts/clock_slew`` finds 632 pins over 45 ps over all
-       modes and corners, worst 100 ps at end-buffer inputs; trial r08 moves those buffers (``runs/r08.rst``).
+     - open, improved. Sign-off's clock checks pass on r10, and ``scripts/clock_slew`` finds 104 pins over 45 ps,
+       all at SS, worst 49.2 ps at a leaf net (r07: 632, worst 100 ps at end-buffer inputs).
    * - C9
      - Power grid. Sign-off of r05 reads a static drop of 4.67 % at the register files, each of which met one M5
        strap a net, and 71 markers of M7.W.2 at the supply stacks, whose 12 cut columns make an M7 pad 1.54 um wide.
      - serious
      - M5 straps of their own over the macros at 1.08 um, joined to M4 and M6, and stacks of four cut columns.
      - sign-off's ir and drc checks
-     - open, improved. Sign-off of r07 passes the layout rules (no M7.W.2 marker) and reads a static drop of
-       3.81 % on VDD and 4.00 % on VSS at the register files (r05: 4.67 % and 4.35 %).
+     - fixed. Sign-off of r10 passes the layout rules with M6 straps of 0.544 um and M9 straps 10.8 um apart, and
+       reads a static drop of 1.66 % on VDD and 1.52 % on VSS (r07: 3.81 % and 4.00 %, r05: 4.67 % and 4.35 %).
    * - C10
      - ECO stage. The ECO round on r05's routed database added 11,901 hold buffers, and its detailed route reached
        3 million violations and crashed, so no ECO database exists.
@@ -317,17 +320,18 @@ error.
      - Meet hold before routing, so that the first detailed route lays the buffers' wires, and keep the ECO round
        for tens of cells; ``FILL_INPUT=route`` fills without it.
      - the ``eco`` stage of the closure run and the sign-off of its database
-     - open. On r07 the round added 57 cells within its bound of 400, and its detailed route again crashed,
-       after connectivity errors on nets that it had not changed; the cause is the hand-over of the routed database to
-       the router, not the cell count.
+     - open, improved. The crash came from extracting and routing in one session, which drops the router's patches;
+       the round now extracts in a session of its own and loads one corner a session. On r07's routed database it
+       added 184 cells and routed clean in 18.5 minutes. On r10 its detailed route stopped on a pin without an access
+       point, and the full second route ended with 92 violations (``runs/r10.rst``).
    * - C11
      - CI time. A CI run in a clean clone took 38 minutes, most of it in placement, against an aim of 20 minutes.
      - moderate
      - Stop CI's flow after global placement and run the function checks beside it.
      - a timed CI run in a clean clone
-     - partly. A clean clone of commit 963f35d passed in 31 minutes at eight threads: the function lane took 10
-       minutes, and the flow lane 25 minutes to global placement, 20 of them in timing-driven global placement, then
-       5 minutes of checks. The aim of 20 minutes is not met.
+     - partly. A clean clone of commit 903630d passed in 31 minutes at eight threads: the function lane took 10
+       minutes, and the flow lane 26 minutes to global placement, then 5 minutes of checks. The aim of 20 minutes is
+       not met.
    * - C12
      - README picture. The README's picture is r05's filled layout, a database that fails sign-off, and it does not
        show where the units lie.
@@ -360,7 +364,8 @@ error.
      - serious
      - Input hold repaired first at the tree stage; the plan states 19 %.
      - sign-off hold at SS, TT and FF in all four modes
-     - func view met at the tree stage of r07 (1,154 buffers, no miss at SS or FF); the AXI inputs in shift are open
+     - fixed; r10's sign-off meets hold at every input in all four modes, the AXI inputs in shift by the flow's second
+       reference to clk
    * - D4
      - Chain links between leaf nets. 35 links split at the trunk or the first branch level, with up to 41 ps of skew
        at FF, where the plan said a link spans at most the skew between two taps; about 120 need hold buffers.
@@ -374,7 +379,8 @@ error.
      - serious
      - The plan budgets 80 ps; each member of a cloned gate has an enable buffer of its own.
      - sign-off setup of ``func`` at SS
-     - open. The worst setup path of r07's tree stage is an enable (-52.6 ps), whose 20 levels of logic end at 1135 ps
+     - improved. r07's worst enable (-40.5 ps at sign-off) is off the admission decision since commit 7d6d690, and no
+       enable is among r10's worst setup endpoints
    * - D6
      - Pin access of the nets above the leaf drivers. The flow does nothing to make the router use straight via
        stacks; at r05's rate of about 0.9 pieces below M6 for each load pin, the 2,262 load pins of the new upper nets
@@ -397,7 +403,7 @@ error.
      - serious
      - Straps of 0.544 um; the drop trial on them reads 1.64 % and 1.51 % at the north register file (macros only).
      - sign-off drc and ir on run r10
-     - fixed in r10's grid
+     - fixed; r10's deck passes, drop 1.66 % and 1.52 %
    * - D9
      - AXI gate's net. With a buffer at each AXI group's centre, the gate at ``ICGx5`` drives three ``BUFx24``
        inputs up to 95 um apart (r07's placement): 67.5 to 70.1 ps at placement and up to 78.2 ps at global routing,
@@ -405,7 +411,7 @@ error.
      - serious
      - The buffers stand halfway between the gate and their groups (34.9 ps at placement on r09's placement).
      - ``scripts/clock_slew`` on run r10
-     - fixed in r10's tree
+     - fixed; no AXI clock pin is among r10's 104 over 45 ps
    * - D10
      - End-buffer inputs. Judged against the 70 ps data limit in trial r08, the ends' ``BUFx24`` buffers load the
        third-level nets so that 41 of their inputs read up to 54 ps at global routing in r09, over the 45 ps clock
@@ -414,7 +420,7 @@ error.
      - ``BUFx12`` end buffers, up to six an end for groups of two taps or more (40.2 ps at the end buffers and
        37.6 ps at the taps at placement).
      - ``scripts/clock_slew`` on run r10
-     - fixed in r10's tree
+     - improved; r10 reads 45.1 to 45.4 ps at three end-buffer inputs and 48.2 ps at two third-level inputs
    * - D11
      - Skid enable. The second slot now loads on every cycle with one header held. Worked by hand over every
        ``skid_count`` step, it differs only where the slot is not read next; a co-simulation of the old and new
@@ -423,4 +429,4 @@ error.
      - none
      - None needed.
      - the sign-off bench (15 of 15) and equivalence of r10's netlist to the RTL
-     - holds
+     - holds; both pass in r10's sign-off

@@ -10,10 +10,10 @@ Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline
 242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
 east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
-**The block is not signed off.** The figures on this page come from run r07, the closure pass, whose sign-off failed
-on setup, hold, transitions and IR drop, and whose own checks fail on clock transition and the clock-layer rule (see
-`Open items`_). Where a figure is still run r05's, the table says so, and each table names the command that gives its
-figures again.
+**The block is not signed off.** The figures on this page come from run r10, whose sign-off of the routed database
+failed on setup, hold at four scan links, data transition and two router markers, and whose own checks fail on clock
+transition and the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
+each table names the command that gives its figures again.
 
 Pins
 ----
@@ -136,9 +136,8 @@ page gives the reasons for each budget and the exceptions.
 
 The insertion delay and the spread of the port registers' arrivals below come from ``make clock-arrival`` on the final
 database, with the parasitics of its hand-off SPEF. Each arrival is midway between the early and the late arrival of
-the rising edge, as the port budgets count it, and macros are left out. The ``func`` rows are run r07's
-(``make clock-arrival FILL_INPUT=route``); the ``func_fresh`` rows are still run r05's, whose ``func`` figures at SS
-were 422.9 ps mean arrival and 53.2 ps port skew.
+the rising edge, as the port budgets count it, and macros are left out. Every row is run r10's
+(``make clock-arrival FILL_INPUT=route`` on its routed database).
 
 .. list-table::
    :header-rows: 1
@@ -151,37 +150,37 @@ were 422.9 ps mean arrival and 53.2 ps port skew.
      - link port registers, most from the mean (ps)
      - home port registers, most from the mean (ps)
      - ``axi_clk`` mean, AXI port registers most from it (ps)
-   * - ``func`` (aged), r07
+   * - ``func`` (aged)
      - SS
-     - 304.9
-     - 277.0 and 329.1
-     - 22.0
-     - 23.4
-     - 292.1, 12.4
-   * - ``func`` (aged), r07
+     - 299.1
+     - 267.2 and 324.1
+     - 18.4
+     - 24.7
+     - 287.6, 12.4
+   * - ``func`` (aged)
      - FF
-     - 198.1
-     - 178.5 and 217.8
-     - 17.4
-     - 18.1
-     - 185.7, 9.8
-   * - ``func_fresh``, r05
+     - 193.7
+     - 171.5 and 213.4
+     - 14.3
+     - 17.0
+     - 181.1, 8.1
+   * - ``func_fresh``
      - SS
-     - 411.0
-     - 393.5 and 463.1
-     - 7.3
-     - 52.2
-     - 417.7, 6.9
-   * - ``func_fresh``, r05
+     - 291.2
+     - 260.0 and 315.8
+     - 18.0
+     - 24.0
+     - 279.8, 12.0
+   * - ``func_fresh``
      - FF
-     - 249.8
-     - 237.9 and 286.6
-     - 5.5
-     - 36.7
-     - 255.4, 5.1
+     - 189.0
+     - 167.3 and 208.5
+     - 14.0
+     - 16.6
+     - 176.6, 7.9
 
-In run r07 every register is eight stages from the pin, and the port registers lie within 23.4 ps of the mean at SS
-(r05: 53.2 ps at the home ports, whose registers sat at the latest arrival of the tree builder's tree).
+In run r10 every register is eight stages from the pin, and the port registers lie within 24.7 ps of the mean at SS
+(r07: 23.4 ps; r05: 53.2 ps at the home ports, whose registers sat at the latest arrival of the tree builder's tree).
 
 Resets
 ------
@@ -232,7 +231,7 @@ Power
 ``VDD`` and ``VSS`` are M9 pins, one on each M9 strap of the block's mesh over its whole height. The chip's grid joins
 them from above or by abutment. M8 and M9 carry power only, and the block routes no signal above M7.
 
-Power was computed by the sign-off run of r07 (commit 9e3b084) at the typical corner, from the activity of the
+Power was computed by the sign-off runs at the typical corner, from the activity of the
 testbench's sustained workload on the final netlist and the extracted parasitics. Glitches are not
 counted, and the macro figures are estimates. The sign-off tool adds the specification's assumed figure for each macro
 (1.5 mW for each 128x64 macro, 0.8 mW for each smaller one, 17.4 mW for the 13) to the power of the macros' own
@@ -264,31 +263,31 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
      - 1.9
      - 1.9
 
+Run r10's sign-off (commit 7dd2bd1) reads 94.5 mW for the whole block; its parts were not broken down.
+
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the
-block's figure. In runs r05 and r07 the block alone exceeds the whole budget at the register files, and the chip's
-grid has nothing left there. Run r07's sign-off reports only the worst drop of each rail: 3.81 % (26.7 mV) on ``VDD``
-at ``u_retry_queue.u_north`` and 4.00 % (28.0 mV) on ``VSS`` at ``u_retry_queue.u_south``, both over the whole
-budget; the table below is r05's, which also gave the standard cells' figure.
+block's figure. The figures below are from the voltage files of run r10's sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - place (r05 sign-off)
+   * - place (r10 sign-off)
      - ``VDD`` drop
      - ``VSS`` drop
      - left for the chip's grid
-   * - register files ``u_retry_queue`` and ``u_escalation.u_records``
-     - 4.67 % (32.7 mV)
-     - 4.35 % (30.5 mV)
-     - none, over by 2.67 %
-   * - standard cells
-     - 1.75 % on the worse rail
-     - 1.75 % on the worse rail
-     - 0.25 %
+   * - register file ``u_retry_queue.u_north``, the worst place
+     - 1.66 % (11.6 mV)
+     - 1.52 % (10.6 mV)
+     - 0.34 %
+   * - standard cells, worst
+     - 1.15 % (8.0 mV)
+     - 0.94 % (6.6 mV)
+     - 0.85 %
 
-The grid has since been changed for the register files (their own M5 straps) but has not been through a routed layout.
+Runs r05 and r07 dropped 4.67 % and 3.81 % (``VDD``) at the register files, over the whole budget. The M6 straps of
+0.544 um and the M9 straps 10.8 um apart brought the drop within it.
 
 Scan ports
 ----------
@@ -307,8 +306,9 @@ Scan ports
    * - ``scan_out[7:0]``
      - chain outputs
 
-The 8 chains are balanced by length and stitched by placement, each with both ends near the scan pins on the east edge.
-In run r05 they hold 2,793 or 2,794 flops each, and the order of each chain is given by the hand-off netlist.
+The 8 chains are balanced by length, each with both ends near the scan pins on the east edge.
+In run r10 they hold 2,785 to 2,798 flops each, ordered by leaf net after the clock tree, and the order of each chain is
+given by the hand-off netlist.
 
 Hand-off views
 --------------
@@ -420,20 +420,17 @@ Each item stands in ``signoff/pending`` with its figure.
    :widths: 20 80
 
    * - item
-     - r07's figure and state
+     - r10's figure and state
    * - timing
-     - setup -40.5 ps at SS aged on 57 endpoints, worst at the enable of one clock gate; hold met in ``func`` at SS
-       and TT, -3.9 ps at FF on 7 scan links, and -7.6 / -10.5 / -13.6 ps at SS / TT / FF at the AXI inputs in the
-       shift modes; no ECO round has landed
+     - setup -37.6 ps at SS aged on 142 register paths, 130 of them into ``u_link_ingress.source_held``; hold -2.4 ps
+       at FF on 4 scan links, met at every input in all four modes; the ECO round did not route clean on r10
    * - data transition
-     - 160 pins over 70 ps at SS, worst 100 ps at the inputs of the clock end buffers
+     - 113 pins over 70 ps at SS, worst 85.4 ps, data and scan enable pins
+   * - routing
+     - two end-of-line markers of the router on M4 at the pins of ``u_retry_queue.u_north``
    * - clock transition
-     - 632 clock pin slews over 45 ps over all modes and corners (own check), worst 100 ps at end-buffer inputs; the
-       sign-off's clock checks pass
-   * - IR drop
-     - 3.81 % on ``VDD`` and 4.00 % on ``VSS`` at the register files against 2 %, with nothing left for the chip's
-       grid (see `Power`_)
+     - 104 clock pin slews over 45 ps, all at SS, worst 49.2 ps (own check); the sign-off's clock checks pass
    * - clock layers
-     - 1,423 wire pieces of clock nets above the leaf drivers lie below M6, 1,221 of them on the tap nets
+     - 1,522 wire pieces of clock nets above the leaf drivers lie below M6, 1,342 of them on the tap nets
    * - clock insertion
-     - 334 ps at the median at SS against about 300 ps
+     - 330 ps at the median at SS at the tree stage, 299.1 ps mean on the routed database, against about 300 ps

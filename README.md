@@ -65,7 +65,7 @@ buffers, scan enable timing in the shift modes, chain order by leaf net.
 
 Open, each in `signoff/pending`:
 
-- Setup at SS misses by 37.6 ps on 142 register paths in the ingress and dispatch, which the route stage's repair on
+- Setup at SS misses by 37.6 ps on 142 register paths, 130 of them into `u_link_ingress.source_held`, which the route stage's repair on
   placement parasitics did not reach. The ECO round's SS session estimates -2.3 ps on two endpoints after 36 cells.
 - Hold misses by 2.4 ps at 4 scan links at FF.
 - 113 pins over the 70 ps transition at SS, data and scan enable pins.
