@@ -278,7 +278,11 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` a
   repairs transition (with ``scan_en`` free, since sign-off counts the scan enable tree in every mode) and setup on
   every failing endpoint. The third loads FF alone and repairs hold. The round adds at most 400 cells, locks every
   unchanged cell through legalization, removes the wires of each net on a changed cell, routes those nets globally
-  and in detail, and fails on any unrouted net or routing violation.
+  and in detail, and fails on any unrouted net or on more routing violations than the routed database had. When the
+  detailed route stops on a pin without an access point (DRT-1231), every signal wire is removed and the design is
+  routed again. On r07's routed database the round added 184 cells and routed clean in 18.5 minutes. On r10 it added
+  124 cells, stopped on DRT-1231, and its full second route ended with 92 violations, so ``FILL_INPUT=route`` filled
+  the routed database for sign-off.
 * ``fill`` places fillers of both threshold voltages and connects supplies; ``final`` writes the final database, its
   DEF and the GDS that sign-off reads.
 

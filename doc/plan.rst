@@ -748,9 +748,9 @@ buffers at their groups' centres (run r07) put up to 20 buffer inputs on one thi
 transition at global routing, and one buffer behind the AXI gate for every AXI leaf driver left 85 ps (run r08).
 
 From the pin to a register there are eight stages: the entry buffer, the trunk repeater, three branch levels, the end
-buffer, the tap and the leaf driver. Run r07 reads the sink arrivals at SS aged as 321, 334 and 353 ps (5 %, median and
-95 %), from placement parasitics at the tree stage; run r05's tree builder with its balancing delay chains read 452,
-464 and 476 ps over about eleven stages. The late and early arrivals of one register differ by about 19 % of its
+buffer, the tap and the leaf driver. Run r10 reads the sink arrivals at SS aged as 316, 330 and 339 ps (5 %, median and
+95 %), from placement parasitics at the tree stage, and a mean of 299.1 ps on its routed database; run r05's tree
+builder with its balancing delay chains read 452, 464 and 476 ps over about eleven stages. The late and early arrivals of one register differ by about 19 % of its
 insertion delay (derates 1.113 and 0.95, with the net derate and slew), and all of it counts at an input port, whose
 reference register shares only the entry buffer with the port register.
 

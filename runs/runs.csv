@@ -39,3 +39,8 @@ r07,f3ac666,eco,384,,22346,2423,,238.95x159.30,,5.3,,4.6,,0,ECO round of three s
 r09,cf21d21,tree,384,,22346,2385,,238.95x159.30,,,,,,not run,end buffers at the H-tree ends; AXI roots at group centres; arrivals 318 / 332 / 340 ps at SS; 2716 of 22338 links between leaf nets
 r09,cf21d21,cts,384,133619,22346,2385,,238.95x159.30,,-111.6,-1583,4.3,,not run,SS and FF in one session; worst u_axi_regs.event_count[2][31]_reg; 3729 hold buffers
 r09,cf21d21,global route,384,,22346,2385,,238.95x159.30,,-61.5,,8.3,0,not run,hold margin 15 ps (9213 endpoints; 4144 buffers; budget reached); M6 0.576 um straps outside the width table; stopped in detailed routing
+r10,70faf0e,tree,384,,22346,2385,,238.95x159.30,,,,,,not run,BUFx12 end buffers (up to six an end); AXI roots halfway to their groups; arrivals 316 / 330 / 339 ps at SS; 2716 of 22338 links between leaf nets
+r10,70faf0e,cts,384,133563,22346,2385,,238.95x159.30,,-21.2,-505,2.6,,not run,SS and FF in one session; 3647 hold buffers (1552 inputs + 2089 + 6 scan enable)
+r10,70faf0e,route,384,138994,22346,2385,,238.95x159.30,,-55.4,,4.6,0,2,global-routing parasitics (SS and FF in one session); 4508 slew and 911 hold buffers; detailed route 36 minutes with 2 Lef58EolKeepOut markers
+r10,7dd2bd1,signoff,384,133155,22346,2385,19436,238.95x159.30,,-37.6,-1178,-2.4,0,2,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup 142 endpoints; hold 4 scan links at FF; 113 slew misses at SS; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 104 over (49.2 ps); clock_layers 1522
+r10,67fbf02,eco,384,,22346,2385,,238.95x159.30,,-2.3,,,,92,SS session: setup -37.6 to -2.3 ps estimated with 36 cells; FF session 88 hold buffers; DRT-1231 on an unchanged SE pin; full second route ended with 92 violations; no database
