@@ -371,8 +371,8 @@ it reaches a register or macro clock pin, and every other net of the clock netwo
 from ``clk``, its driver, and its wire length on each layer. The report then lists every wire piece below M6. A piece
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
-ends with the check's verdict line. ``runs/r05_clock_layers.txt`` is an excerpt of it on r05's final database, which
-fails the rule.
+ends with the check's verdict line. ``runs/r10_clock_layers.txt`` is an excerpt of it on r10's final database, which
+fails the rule with 1,522 pieces counted as routing, 1,342 of them on the tap nets.
 
 Grade set-up
 ------------

@@ -133,5 +133,8 @@ figure is an estimate, since that database was not signed off.
 What was not run
 ----------------
 
-The ECO round's figures on r10 are estimates from its sessions. No second sign-off ran. ``make views-check`` and
-``make clock-layer-report`` ran on the routed database's views (below, where they finished in time).
+The ECO round's figures on r10 are estimates from its sessions, and no second sign-off ran. ``make views-check
+clock-layer-report FILL_INPUT=route`` ran on the routed database's views: the views check passed in ``func``,
+``func_fresh``, ``shift`` and ``shift_fresh``, and the clock-layer report (excerpt ``runs/r10_clock_layers.txt``)
+lists 297 nets above the leaf drivers and 1,522 pieces below M6 counted as routing, and ends with FAIL. ``make
+script-cases`` (the own checks' bad inputs) was not run on r10.

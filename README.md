@@ -139,4 +139,6 @@ verdict was SIGNOFF FAIL (24 checks passed; open: slack and electrical; failed: 
 ir, only on a pending row that no longer matched a miss, which is now removed). Its figures are in the table above and
 in `runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`. `signoff run --release` was
 not run, since the run did not pass. The hand-off views were built from that database by `make views` within `make
-signoff`.
+signoff`. `make views-check clock-layer-report FILL_INPUT=route` then ran on them: the views check passed in all four
+modes, and the clock-layer report ends with its FAIL verdict (1,522 pieces below M6, excerpt in
+`runs/r10_clock_layers.txt`).
