@@ -263,7 +263,7 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
      - 1.9
      - 1.9
 
-Run r10's sign-off (commit 7dd2bd1) reads 94.5 mW for the whole block; its parts were not broken down.
+Run r10's sign-off (commit b600a53) reads 94.5 mW for the whole block; its parts were not broken down.
 
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the

@@ -42,5 +42,5 @@ r09,cf21d21,global route,384,,22346,2385,,238.95x159.30,,-61.5,,8.3,0,not run,ho
 r10,70faf0e,tree,384,,22346,2385,,238.95x159.30,,,,,,not run,BUFx12 end buffers (up to six an end); AXI roots halfway to their groups; arrivals 316 / 330 / 339 ps at SS; 2716 of 22338 links between leaf nets
 r10,70faf0e,cts,384,133563,22346,2385,,238.95x159.30,,-21.2,-505,2.6,,not run,SS and FF in one session; 3647 hold buffers (1552 inputs + 2089 + 6 scan enable)
 r10,70faf0e,route,384,138994,22346,2385,,238.95x159.30,,-55.4,,4.6,0,2,global-routing parasitics (SS and FF in one session); 4508 slew and 911 hold buffers; detailed route 36 minutes with 2 Lef58EolKeepOut markers
-r10,7dd2bd1,signoff,384,133155,22346,2385,19436,238.95x159.30,,-37.6,-1178,-2.4,0,2,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup 142 endpoints; hold 4 scan links at FF; 113 slew misses at SS; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 104 over (49.2 ps); clock_layers 1522
+r10,b600a53,signoff,384,133155,22346,2385,19436,238.95x159.30,,-37.6,-1178,-2.4,0,2,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup 142 endpoints; hold 4 scan links at FF; 113 slew misses at SS; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 104 over (49.2 ps); clock_layers 1522
 r10,67fbf02,eco,384,,22346,2385,,238.95x159.30,,-2.3,,,,92,SS session: setup -37.6 to -2.3 ps estimated with 36 cells; FF session 88 hold buffers; DRT-1231 on an unchanged SE pin; full second route ended with 92 violations; no database

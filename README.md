@@ -22,7 +22,7 @@ every clock check of sign-off pass. Setup at SS, hold at FF, data transition and
 ## Targets and measured results
 
 Figures of the layout come from run r10: its stages from synthesis to routing ran the scripts of commit 70faf0e, and
-its sign-off of the routed database (`make signoff FILL_INPUT=route SIGNOFF_ARGS=--record`) ran at commit 7dd2bd1,
+its sign-off of the routed database (`make signoff FILL_INPUT=route SIGNOFF_ARGS=--record`) ran at commit b600a53,
 recorded in `runs/signoff.csv`. Run r07 is the pass before it, for comparison (`runs/r07.rst`).
 
 | target | specification | measured (r10) | r07 | source |
@@ -134,7 +134,7 @@ the machine meanwhile. The die-area goal is judged by `make signoff`, since CI b
 ## Release 1.0
 
 Release 1.0 is not signed off. The release database is run r10's routed and filled layout, built by the flow scripts
-of commit 70faf0e and checked by `make signoff FILL_INPUT=route SIGNOFF_ARGS=--record` at commit 7dd2bd1, whose
+of commit 70faf0e and checked by `make signoff FILL_INPUT=route SIGNOFF_ARGS=--record` at commit b600a53, whose
 verdict was SIGNOFF FAIL (24 checks passed; open: slack and electrical; failed: routing, on two router markers, and
 ir, only on a pending row that no longer matched a miss, which is now removed). Its figures are in the table above and
 in `runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`. `signoff run --release` was
