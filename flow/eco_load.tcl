@@ -33,10 +33,14 @@ read_spef $build_dir/route.spef
 # the round may add at most 400 cells in all; r05's round added 11,901 hold buffers and its detailed route crashed
 set eco_cell_bound 400
 
+# a cell's state is its place, its master without the threshold flavour and its nets: the kit's flavours of a cell
+# differ only in their implant layers, so a threshold swap moves no pin and its wires stand (r10's setup session
+# swapped 112 cells, and the round had routed all their nets again)
 proc cell_states {} {
     set states {}
     foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+        dict set states [$inst getName] [list [$inst getLocation] \
+            [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}] \
             [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
     }
     return $states

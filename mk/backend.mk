@@ -41,9 +41,10 @@ endef
 $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/scan_order.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
-# the ECO round runs in two sessions of one corner each: SS for transition and setup, FF for hold and the route
+# the ECO round runs in sessions of one corner each: SS for transition and setup, FF for hold and global routes, then
+# FF again for the detailed route
 $(eval $(call backend_stage,eco_setup,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key flow/eco_load.tcl flow/eco_extract.tcl))
-$(eval $(call backend_stage,eco,$(BACKEND_DIR)/eco_setup.odb,$(BACKEND_DIR)/eco_setup.key flow/eco_load.tcl))
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/eco_setup.odb,$(BACKEND_DIR)/eco_setup.key flow/eco_load.tcl flow/eco_route.tcl))
 # FILL_INPUT=route fills the routed database without the ECO round, for a sign-off pass that cannot wait for it
 FILL_INPUT ?= eco
 $(eval $(call backend_stage,fill,$(BACKEND_DIR)/$(FILL_INPUT).odb,$(BACKEND_DIR)/$(FILL_INPUT).key))
