@@ -236,8 +236,8 @@ error.
      - ``make clock-arrival`` on the final database, at SS and FF
      - open, improved. r10's tree has eight stages to every register and reads 316 / 330 / 339 ps at SS (5 %, median,
        95 %, tree stage; r07: 321 / 334 / 353, r05: 452 / 464 / 476 ps), and ``make clock-arrival`` reads a mean of
-       299.1 ps at SS on its routed database; the aim of about 300 ps is met at the mean, not at the median of the
-       tree-stage estimate (``runs/r10.rst``).
+       294.5 ps at SS on r11's final database (r10's routed one: 299.1 ps); the aim of about 300 ps is met at the
+       mean, not at the median of the tree-stage estimate (``runs/r10.rst``, ``runs/r11.rst``).
    * - C2
      - Scan order and tree-stage hold buffers. Chains are stitched at placement, before the tree, so a chain link
        joins flops on different leaf nets. In r05's first tree 11,914 of 12,559 hold misses with ``scan_en`` low were
@@ -257,8 +257,9 @@ error.
      - Buffer every input and output at placement, and give the input ports their hold delay ahead of the budget
        that hold repair spends on the rest.
      - sign-off hold at SS, TT and FF, and its check of a buffer at each port
-     - fixed. Every port has a buffer, and sign-off of r10 meets hold at every input in all four modes at SS, TT and
-       FF (r07: the AXI inputs missed by up to 13.6 ps in the shift modes); the only hold misses are 4 scan links.
+     - fixed. Every port has a buffer, and sign-off of r11 meets hold at every input and register in all four modes at
+       SS, TT and FF, worst +2.0 ps at FF at ``home3_reserved_credit`` (r10: 4 scan links at -2.4 ps; r07: the AXI
+       inputs missed by up to 13.6 ps in the shift modes).
    * - C4
      - Setup by path class. Sign-off of r05 misses setup by 56.7 ps at SS aged on 498 endpoints, worst from the link
        port header register to the per-entry source flops, and the tree stage read 45 ps better than global routing.
@@ -266,9 +267,9 @@ error.
      - Reach global routing with about 60 ps of setup margin at SS, and repair each class (link ports, tracker read
        and crossbar, credit loop, source and tag flops) on extracted parasitics.
      - sign-off setup of ``func`` at SS, with the worst path of each class
-     - open, improved. The clock-gate enable class of r07 is removed by an RTL change (commit 7d6d690). Sign-off of
-       r10's routed database misses setup by 37.6 ps at SS on 142 register paths (r07: 40.5 ps on 57, r05: 56.7 ps on
-       498); the ECO round estimates -2.3 ps but did not route clean (``runs/r10.rst``).
+     - fixed. The clock-gate enable class of r07 is removed by an RTL change (commit 7d6d690). Sign-off of r10's routed
+       database missed setup by 37.6 ps at SS on 142 register paths (r07: 40.5 ps on 57, r05: 56.7 ps on 498); after
+       the ECO round, sign-off of r11 meets setup in every mode and corner, worst +2.9 ps at SS (``runs/r11.rst``).
    * - C5
      - Data transition. Sign-off of r05 finds 740 pins over 70 ps at SS, worst 216 ps at a clock-gate enable and
        208 ps at ``scan_out[1]``, because nothing repaired slew on extracted parasitics after the ECO round crashed.
@@ -276,8 +277,9 @@ error.
      - Repair slew on routed parasitics, with a buffer of its own for each ``scan_out`` and for each high-fanout
        enable.
      - sign-off's electrical check at SS, TT and FF
-     - open, improved. Sign-off of r10 finds 113 pins over 70 ps at SS (r07: 160, r05: 740), worst 85.4 ps, none of
-       them a clock end-buffer input.
+     - open, improved in count. Sign-off of r11 finds 68 pins over 70 ps at SS (r10: 113, r07: 160, r05: 740), but
+       the worst is 126.8 ps (r10: 85.4 ps), on a net that took the loads of a buffer that the ECO round's setup repair
+       removed on estimated parasitics (``runs/r11.rst``).
    * - C6
      - ``scan_en`` timed in the shift modes. Every sign-off mode holds ``scan_en`` by case analysis, so no mode times
        its distribution, and the flow's multicycle of nine core cycles on ``scan_en`` rests on timing that is not run.
@@ -295,7 +297,8 @@ error.
      - The new tree has no delay chains and no tree-builder nets above the leaf drivers, and the router holds every
        net above them to M6 and M7.
      - ``make clock-layer-report`` (``scripts/clock_layers``) on the final database
-     - open. r10's final database has 1,522 pieces below M6, 1,342 on the tap nets (r07: 1,423, r05: 5,857).
+     - open. r11's final database has 1,534 pieces below M6, 1,320 on the tap nets (r10: 1,522, r07: 1,423, r05:
+       5,857).
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.
@@ -303,8 +306,10 @@ error.
      - Build the tree to meet 45 ps at SS, with leaf drivers sized for their clusters and clock gates cloned where a
        gate has more registers than one cluster.
      - ``scripts/clock_slew`` at every mode and corner, and sign-off's clock check
-     - open, improved. Sign-off's clock checks pass on r10, and ``scripts/clock_slew`` finds 104 pins over 45 ps,
-       all at SS, worst 49.2 ps at a leaf net (r07: 632, worst 100 ps at end-buffer inputs).
+     - open. Sign-off's clock checks pass on r11, and ``scripts/clock_slew`` finds 128 pins over 45 ps, worst 50.9 ps
+       at SS at a tap net (r10: 104, worst 49.2 ps at a leaf net; r07: 632, worst 100 ps). The ECO round's clock
+       sizing cleared the leaf net and the second-level branch but loaded the third-level branch above the two end
+       buffers that it sized up (``runs/r11.rst``).
    * - C9
      - Power grid. Sign-off of r05 reads a static drop of 4.67 % at the register files, each of which met one M5
        strap a net, and 71 markers of M7.W.2 at the supply stacks, whose 12 cut columns make an M7 pad 1.54 um wide.
@@ -320,10 +325,12 @@ error.
      - Meet hold before routing, so that the first detailed route lays the buffers' wires, and keep the ECO round
        for tens of cells; ``FILL_INPUT=route`` fills without it.
      - the ``eco`` stage of the closure run and the sign-off of its database
-     - open, improved. The crash came from extracting and routing in one session, which drops the router's patches;
-       the round now extracts in a session of its own and loads one corner a session. On r07's routed database it
-       added 184 cells and routed clean in 18.5 minutes. On r10 its detailed route stopped on a pin without an access
-       point, and the full second route ended with 92 violations (``runs/r10.rst``).
+     - fixed. The crash came from extracting and routing in one session, which drops the router's patches; the round
+       now extracts in a session of its own and loads one corner a session. Routing only the changed nets did not
+       converge on r10 (DRT-1231, then 107 markers that 64 passes did not clear), so the round's last session routes
+       the whole design in detail along the kept global routes. On r10's routed database it added 70 cells, ended
+       with no marker and hold at +5.2 ps at FF in 39 minutes, and its database passes setup and hold in sign-off
+       (``runs/r11.rst``).
    * - C11
      - CI time. A CI run in a clean clone took 38 minutes, most of it in placement, against an aim of 20 minutes.
      - moderate

@@ -272,17 +272,25 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` a
   of 20 % of the instances, then the scan enable paths with ``scan_en`` free.
 * ``route`` repairs transition, setup and hold on placement parasitics with margins for global routing, then holds
   the clock nets above the leaf drivers to M6 and M7 with double spacing and routes on 12 threads.
-* ``eco`` runs in three sessions on the routed database. The first extracts its parasitics and writes them as SPEF,
+* ``eco`` runs in four sessions on the routed database. The first extracts its parasitics and writes them as SPEF,
   since extraction drops the router's patches from the database in memory (r07's round extracted and routed in one
-  session, and its detailed route met millions of violations on unchanged nets). The second loads SS alone and
-  repairs transition (with ``scan_en`` free, since sign-off counts the scan enable tree in every mode) and setup on
-  every failing endpoint. The third loads FF alone and repairs hold. The round adds at most 400 cells, locks every
-  unchanged cell through legalization, removes the wires of each net on a changed cell, routes those nets globally
-  and in detail, and fails on any unrouted net or on more routing violations than the routed database had. When the
-  detailed route stops on a pin without an access point (DRT-1231), every signal wire is removed and the design is
-  routed again. On r07's routed database the round added 184 cells and routed clean in 18.5 minutes. On r10 it added
-  124 cells, stopped on DRT-1231, and its full second route ended with 92 violations, so ``FILL_INPUT=route`` filled
-  the routed database for sign-off.
+  session, and its detailed route met millions of violations on unchanged nets). The second loads SS alone. It sizes
+  up the driver of each clock net with a pin over 43 ps, or the driver one stage up where the driver is already the
+  largest buffer, then repairs transition (with ``scan_en`` free, since sign-off counts the scan enable tree in every
+  mode) and setup on every failing endpoint. The third loads FF alone, repairs hold, locks every unchanged cell
+  through legalization and routes the changed nets globally. A threshold swap does not count as a change, since the
+  kit's flavours of a cell differ only in their implant layers. The fourth removes every signal wire and routes the
+  whole design in detail along the kept global routes, in a session of its own. It fails on any unrouted net or on
+  more routing violations than the routed database had. The round adds at most 400 cells. When the detailed route
+  stops on a pin without an access point (DRT-1231), the wires around that pin are removed and the route runs again,
+  at most three times.
+
+  Routing only the changed nets did not converge on r10. That route stopped on DRT-1231 at the scan enable pin of
+  ``u_tracker.buffer_header[514]_reg``, whose net the round had changed. After the retry it held 107 markers from
+  its fifth pass to its 64th, where the changed nets met the unchanged nets' wires, which the router left in place.
+  A full route of the round's placement in a fresh session, with the global routes kept, ended with no marker. On
+  r10 the round added 70 cells, took 39 minutes (27 of them in detailed routing) and ended with hold at +5.2 ps at FF
+  after extraction (``runs/r11.rst``).
 * ``fill`` places fillers of both threshold voltages and connects supplies; ``final`` writes the final database, its
   DEF and the GDS that sign-off reads.
 

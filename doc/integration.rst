@@ -10,9 +10,9 @@ Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline
 242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
 east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
-**The block is not signed off.** The figures on this page come from run r10, whose sign-off of the routed database
-failed on setup, hold at four scan links, data transition and two router markers, and whose own checks fail on clock
-transition and the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
+**The block is not signed off.** The figures on this page come from run r11 (run r10's routed database after the ECO
+round), whose sign-off meets setup and hold in every mode and corner and fails on data transition, and whose own
+checks fail on clock transition and the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
 each table names the command that gives its figures again.
 
 Pins
@@ -136,8 +136,8 @@ page gives the reasons for each budget and the exceptions.
 
 The insertion delay and the spread of the port registers' arrivals below come from ``make clock-arrival`` on the final
 database, with the parasitics of its hand-off SPEF. Each arrival is midway between the early and the late arrival of
-the rising edge, as the port budgets count it, and macros are left out. Every row is run r10's
-(``make clock-arrival FILL_INPUT=route`` on its routed database).
+the rising edge, as the port budgets count it, and macros are left out. Every row is run r11's
+(``make clock-arrival`` on the final database after its ECO round).
 
 .. list-table::
    :header-rows: 1
@@ -152,35 +152,36 @@ the rising edge, as the port budgets count it, and macros are left out. Every ro
      - ``axi_clk`` mean, AXI port registers most from it (ps)
    * - ``func`` (aged)
      - SS
-     - 299.1
-     - 267.2 and 324.1
-     - 18.4
-     - 24.7
-     - 287.6, 12.4
+     - 294.5
+     - 268.1 and 310.2
+     - 15.8
+     - 19.7
+     - 287.9, 12.6
    * - ``func`` (aged)
      - FF
-     - 193.7
-     - 171.5 and 213.4
-     - 14.3
-     - 17.0
-     - 181.1, 8.1
+     - 190.4
+     - 172.3 and 203.8
+     - 11.9
+     - 13.5
+     - 181.3, 8.3
    * - ``func_fresh``
      - SS
-     - 291.2
-     - 260.0 and 315.8
-     - 18.0
-     - 24.0
-     - 279.8, 12.0
+     - 286.7
+     - 260.9 and 302.2
+     - 15.4
+     - 19.1
+     - 280.1, 12.2
    * - ``func_fresh``
      - FF
-     - 189.0
-     - 167.3 and 208.5
-     - 14.0
-     - 16.6
-     - 176.6, 7.9
+     - 185.8
+     - 168.0 and 199.1
+     - 11.7
+     - 13.2
+     - 176.8, 8.1
 
-In run r10 every register is eight stages from the pin, and the port registers lie within 24.7 ps of the mean at SS
-(r07: 23.4 ps; r05: 53.2 ps at the home ports, whose registers sat at the latest arrival of the tree builder's tree).
+In run r11 every register is eight stages from the pin, and the port registers lie within 19.7 ps of the mean at SS
+(r10 before its ECO round: 24.7 ps; r07: 23.4 ps; r05: 53.2 ps at the home ports, whose registers sat at the latest
+arrival of the tree builder's tree).
 
 Resets
 ------
@@ -242,32 +243,33 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
    :widths: 50 25 25
 
    * - part
+     - r11 sign-off, TT (mW)
      - r07 sign-off, TT (mW)
-     - r05 sign-off, TT (mW)
    * - whole block
+     - 94.6
      - 94.9
-     - 96.3
    * - macros, of which 17.4 are the assumed figures
      - 60.4
      - 60.4
    * - clock network
+     - 10.0
      - 10.3
-     - 12.2
    * - sequential cells
      - 8.8
-     - 8.7
+     - 8.8
    * - combinational cells
      - 15.4
-     - 14.9
+     - 15.4
    * - leakage, within the above
      - 1.9
      - 1.9
 
-Run r10's sign-off (commit b600a53) reads 94.5 mW for the whole block; its parts were not broken down.
+Run r10's sign-off (commit b600a53) read 94.5 mW for the whole block; its parts were not broken down.
 
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the
-block's figure. The figures below are from the voltage files of run r10's sign-off.
+block's figure. The figures below are from the voltage files of run r10's sign-off; run r11's sign-off reads the same
+worst drop at the same register file (1.66 % and 1.52 %), and its other places were not read.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +373,8 @@ it reaches a register or macro clock pin, and every other net of the clock netwo
 from ``clk``, its driver, and its wire length on each layer. The report then lists every wire piece below M6. A piece
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
-ends with the check's verdict line. ``runs/r10_clock_layers.txt`` is an excerpt of it on r10's final database, which
-fails the rule with 1,522 pieces counted as routing, 1,342 of them on the tap nets.
+ends with the check's verdict line. ``runs/r11_clock_layers.txt`` is an excerpt of it on r11's final database, which
+fails the rule with 1,534 pieces counted as routing, 1,320 of them on the tap nets.
 
 Grade set-up
 ------------
@@ -420,17 +422,14 @@ Each item stands in ``signoff/pending`` with its figure.
    :widths: 20 80
 
    * - item
-     - r10's figure and state
-   * - timing
-     - setup -37.6 ps at SS aged on 142 register paths, 130 of them into ``u_link_ingress.source_held``; hold -2.4 ps
-       at FF on 4 scan links, met at every input in all four modes; the ECO round did not route clean on r10
+     - r11's figure and state
    * - data transition
-     - 113 pins over 70 ps at SS, worst 85.4 ps, data and scan enable pins
-   * - routing
-     - two end-of-line markers of the router on M4 at the pins of ``u_retry_queue.u_north``
+     - 68 pins over 70 ps at SS (19 at TT, 14 at FF), worst 126.8 ps, on two nets that took the loads of buffers that
+       the ECO round's setup repair removed, and on a few logic and scan enable nets
    * - clock transition
-     - 104 clock pin slews over 45 ps, all at SS, worst 49.2 ps (own check); the sign-off's clock checks pass
+     - 128 clock pin slews over 45 ps (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS (own check); the
+       sign-off's clock checks pass
    * - clock layers
-     - 1,522 wire pieces of clock nets above the leaf drivers lie below M6, 1,342 of them on the tap nets
+     - 1,534 wire pieces of clock nets above the leaf drivers lie below M6, 1,320 of them on the tap nets
    * - clock insertion
-     - 330 ps at the median at SS at the tree stage, 299.1 ps mean on the routed database, against about 300 ps
+     - 330 ps at the median at SS at the tree stage, 294.5 ps mean on r11's final database, against about 300 ps

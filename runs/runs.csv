@@ -31,7 +31,7 @@ r07,36b08dd,place,384,,22346,898,21485,238.95x159.30,56.0,1.8,0.0,-2.4,0,not run
 r07,36b08dd,place global route,384,,22346,898,21485,238.95x159.30,56.0,-38.1,-3253,-1.0,0,not run,same database with global-routing parasitics
 r07,a2c7acb,tree,384,,22346,2423,,238.95x159.30,,,,,,not run,own tree to the leaves: 8 stages; arrivals 321 / 334 / 353 ps (5 % / median / 95 %) at SS; 205 taps; 1525 cloned gates; chains by leaf net (2749 of 22338 links between leaf nets)
 r07,66fbe63,cts,384,133453,22346,2423,,238.95x159.30,,-52.6,-1638,14.1,,not run,one corner at a time: SS setup -52.6 ps (147 misses) hold +14.1 ps; FF setup +147.3 ps hold +0.2 ps; hold buffers 1154 at inputs + 2233 + 5 on scan enable paths
-r07,ec384c7,route,384,139078,22346,2423,,238.95x159.30,,-67.8,,,0,0,repair on placement parasitics with margins (4703 slew buffers, 914 hold buffers) then global route; SS and FF in one session at global routing; detailed route clean in 36 minutes (12 threads)
+r07,ec384c7,route,384,139078,22346,2423,,238.95x159.30,,-67.8,,,0,0,"repair on placement parasitics with margins (4703 slew buffers, 914 hold buffers) then global route; SS and FF in one session at global routing; detailed route clean in 36 minutes (12 threads)"
 r07,9e3b084,signoff,384,133239,22346,2423,19431,238.95x159.30,,-40.5,,-13.6,0,0,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; open slack (setup -40.5 ps SS 57 endpoints; hold -3.9 ps FF func 7 endpoints and -13.6 ps FF shift at AXI inputs); electrical 160 pins at SS (worst 100 ps end-buffer inputs); IR 3.81 % / 4.00 %; drc and clocks pass; clock_slew 632 over; clock_layers 1423 pieces; slvt 1.87 %
 r07,5f20824,eco,384,,22346,2423,,238.95x159.30,,,,,,,bound of 400 cells: 57 added (38 hold buffers) and 1760 nets marked; detailed route reached 4.4 million violations and crashed (exit 139); no database
 r08,9e3b084,global route,384,,22346,2423,,238.95x159.30,,-66.1,,3.3,0,not run,trial: end buffers at the H-tree ends (at most four an end); arrivals 318 / 332 / 341 ps; 6 clock pins over 70 ps at global routing (r07: 27); not routed
@@ -44,3 +44,5 @@ r10,70faf0e,cts,384,133563,22346,2385,,238.95x159.30,,-21.2,-505,2.6,,not run,SS
 r10,70faf0e,route,384,138994,22346,2385,,238.95x159.30,,-55.4,,4.6,0,2,global-routing parasitics (SS and FF in one session); 4508 slew and 911 hold buffers; detailed route 36 minutes with 2 Lef58EolKeepOut markers
 r10,b600a53,signoff,384,133155,22346,2385,19436,238.95x159.30,,-37.6,-1178,-2.4,0,2,make signoff FILL_INPUT=route SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup 142 endpoints; hold 4 scan links at FF; 113 slew misses at SS; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 104 over (49.2 ps); clock_layers 1522
 r10,67fbf02,eco,384,,22346,2385,,238.95x159.30,,-2.3,,,,92,SS session: setup -37.6 to -2.3 ps estimated with 36 cells; FF session 88 hold buffers; DRT-1231 on an unchanged SE pin; full second route ended with 92 violations; no database
+r11,99ede20,eco,384,,22346,2385,,238.95x159.30,,5.8,,5.2,,0,ECO round on r10's routed database: SS session sized up 6 clock drivers and estimated setup -37.6 to +5.8 ps with 30 cells; FF session 40 hold buffers; 872 nets changed; whole design routed in detail along the kept global routes in a session of its own: no marker in 27 minutes; hold +5.2 ps at FF after extraction; 39 minutes in all
+r11,99ede20,signoff,384,133225,22346,2385,19444,238.95x159.30,,2.9,0,2.0,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup and hold met in every mode and corner (slack and routing failed only on stale pending rows); 68 slew misses at SS (worst 126.8 ps); IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 128 over (worst 50.9 ps); clock_layers 1534 pieces

@@ -14,42 +14,44 @@ The picture is run r10's database after the clock tree (`make unit-picture STAGE
 the centre, retry queues north and south, age tables east, the reservation record west), the pins on the die edges,
 and the clock trunk, H-tree and taps drawn as straight lines from each buffer to the buffers that it drives.
 
-**The block is not signed off.** Run r10 (`runs/r10.rst`) took the RTL through placement, the flow's own clock tree,
-repair, routing and fill to a GDS, and `make signoff` gave SIGNOFF FAIL. The static drop, the layout rules, LVS and
-every clock check of sign-off pass. Setup at SS, hold at FF, data transition and two router markers are open, and
-`scripts/clock_slew` and `scripts/clock_layers` fail. Every miss is in `signoff/pending` with its figure and cause.
+**The block is not signed off.** Run r11 (`runs/r11.rst`) is run r10's routed database (`runs/r10.rst`) taken
+through the ECO round, fill and final, and `make signoff` gave SIGNOFF FAIL. Setup and hold now pass at every corner
+and mode, and so do the router's check, the static drop, the layout rules, LVS and every clock check of sign-off.
+Data transition at SS, TT and FF is open, and `scripts/clock_slew` and `scripts/clock_layers` fail. Every miss is in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures of the layout come from run r10: its stages from synthesis to routing ran the scripts of commit 70faf0e, and
-its sign-off of the routed database (`make signoff FILL_INPUT=route SIGNOFF_ARGS=--record`) ran at commit b600a53,
-recorded in `runs/signoff.csv`. Run r07 is the pass before it, for comparison (`runs/r07.rst`).
+Figures of the layout come from run r11: run r10's stages from synthesis to routing ran the scripts of commit
+70faf0e, and the ECO round, fill, final and the sign-off (`make signoff SIGNOFF_ARGS=--record`, recorded in
+`runs/signoff.csv`) ran the scripts of commit 99ede20. Run r10 is the same routed database signed off without the ECO
+round, for comparison (`runs/r10.rst`).
 
-| target | specification | measured (r10) | r07 | source |
+| target | specification | measured (r11) | r10 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r10 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r11 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r10 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r10 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | -37.6 ps on 142 endpoints; not met | -40.5 ps on 57 | sign-off of r10 |
-| hold in every mode and corner | met | -2.4 ps at FF on 4 scan links in func and shift; the AXI inputs in shift are met; not met | -13.6 ps | sign-off of r10 |
-| clock insertion | about 300 ps at SS aged | 316 / 330 / 339 ps (5 %, median, 95 %), 8 stages to every register | 321 / 334 / 353 ps | r10 tree stage, placement parasitics |
-| tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | 3,392 (2.5 %) | r10 tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow; detailed route in 36 minutes with 2 end-of-line markers on M4, which sign-off's routing item fails | clean | r10 route stage and sign-off |
-| data transition | 70 ps | 113 pins over at SS, worst 85.4 ps; not met | 160 pins, 100 ps | sign-off of r10 |
-| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r10 |
-| clock transition | 45 ps in every mode and corner | 104 pin slews over, all at SS, worst 49.2 ps at `u_free_list.free[360]_reg/CLK`; not met | 632 over, 100.0 ps | `scripts/clock_slew` on r10's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6, 1,342 of them on the tap nets; not met | 1,423 | `scripts/clock_layers` on r10's final database |
-| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r10 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 3.81 %, 4.00 % | sign-off of r10 |
-| power | from the workload's activity | 94.5 mW (macros as their views and assumed figures state) | 94.9 mW | sign-off of r10 |
-| SLVT share | at most 25 % of cells | 1.76 % (2,339 of 133,155) | 1.87 % | `scripts/slvt_share` on r10's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r10 |
-| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r10's final database |
-| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | 104,213 | `synth_cells` in the sign-off of r10 |
-| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | 31 minutes | see below |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r11 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r11 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +2.9 ps; met in every mode and corner | -37.6 ps on 142 endpoints | sign-off of r11 |
+| hold in every mode and corner | met | +2.0 ps (func, FF, `home3_reserved_credit`); met | -2.4 ps on 4 scan links | sign-off of r11 |
+| clock insertion | about 300 ps at SS aged | mean 294.5 ps at SS on the final database; 8 stages to every register | tree stage 316 / 330 / 339 ps (5 %, median, 95 %), mean 299.1 ps routed | `make clock-arrival` on r11, r10 tree stage |
+| tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | same stage | r10 tree stage |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | 2 end-of-line markers on M4 | sign-off of r11 |
+| data transition | 70 ps | 68 pins over at SS, worst 126.8 ps; not met | 113 pins, 85.4 ps | sign-off of r11 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r11 |
+| clock transition | 45 ps in every mode and corner | 128 pin slews over in the twelve mode and corner pairs (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS at `_182497__clone_1/CLK`; not met | 104 over, 49.2 ps | `scripts/clock_slew` on r11's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,534 pieces below M6; not met | 1,522 | `scripts/clock_layers` on r11's final database |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r11 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r11 |
+| power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.5 mW | sign-off of r11 |
+| SLVT share | at most 25 % of cells | 1.85 % (2,461 of 133,225) | 1.76 % | `scripts/slvt_share` on r11's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r11 |
+| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r11's final database |
+| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r11 |
+| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -57,30 +59,31 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r10: the static drop (M6 straps at 0.544 um and M9 straps 10.8 um apart), hold at the AXI inputs in the
-shift modes, the clock-gate enable that led r07's setup report (a post-freeze RTL change, see the specification's RTL
-freeze section), the clock end-buffer transition (100 ps in r07), and the ECO round's crash on unchanged nets (it
-extracts in a session of its own; on r07's database it then routed clean). Closed in r07 and kept: the clock checks of sign-off, the layout rules, port
+Closed in r11: setup and hold at every corner and mode (r10: -37.6 ps on 142 register paths and -2.4 ps on 4 scan
+links), the router's markers, and the ECO round's convergence (it now routes the whole design in detail along the
+kept global routes, in a session of its own; `runs/r11.rst`). Closed in r10 and kept: the static drop, hold at the
+AXI inputs in the shift modes, and the clock-gate enable that led r07's setup report (a post-freeze RTL change, see the
+specification's RTL freeze section). Closed in r07 and kept: the clock checks of sign-off, the layout rules, port
 buffers, scan enable timing in the shift modes, chain order by leaf net.
 
 Open, each in `signoff/pending`:
 
-- Setup at SS misses by 37.6 ps on 142 register paths, 130 of them into `u_link_ingress.source_held`, which the route stage's repair on
-  placement parasitics did not reach. The ECO round's SS session estimates -2.3 ps on two endpoints after 36 cells.
-- Hold misses by 2.4 ps at 4 scan links at FF.
-- 113 pins over the 70 ps transition at SS, data and scan enable pins.
-- Two end-of-line markers of the router on M4 at a register file's pins.
-- 104 clock pin slews over 45 ps at SS, worst 49.2 ps, at leaf nets and two third-level branch inputs.
-- 1,522 wire pieces below M6 on the clock nets above the leaves, 1,342 of them on the tap nets, where the router
+- 68 pins over the 70 ps transition at SS (19 at TT, 14 at FF), worst 126.8 ps, on two nets that took the loads of
+  buffers that the ECO round's setup repair removed, and on a few logic and scan enable nets.
+- 128 clock pin slews over 45 ps (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS, at a tap net and the third-level branch above the two end
+  buffers that the ECO round sized up.
+- 1,534 wire pieces below M6 on the clock nets above the leaves, 1,320 of them on the tap nets, where the router
   joins neighbouring leaf drivers' pins on M2 to M5.
-- The ECO round does not converge on r10. Its detailed route of the changed nets stopped on a pin without an access
-  point, and its full second route ended with 92 violations, so the signed-off database is the routed one. The same
-  round on r07's routed database routed clean in 18.5 minutes and met hold at FF.
+
+Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
+
 - CI takes 31 minutes against 20, most of them in timing-driven global placement and synthesis.
-- Clock insertion is 330 ps at the median against about 300.
+- Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
-- The bad inputs of the own checks were last run on r05's final database (`runs/r05.rst`).
+- `make script-cases` ran on r11's final database and every one of its 13 bad inputs was caught. The clock-layer and
+  clock-slew cases are caught on a database that fails those checks already (1,535 pieces against 1,534, 160 slews
+  against 128), so they show little until the checks pass. `make views-check-cases` did not run on r11.
 
 ## Using the repository
 
@@ -133,12 +136,12 @@ the machine meanwhile. The die-area goal is judged by `make signoff`, since CI b
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r10's routed and filled layout, built by the flow scripts
-of commit 70faf0e and checked by `make signoff FILL_INPUT=route SIGNOFF_ARGS=--record` at commit b600a53, whose
-verdict was SIGNOFF FAIL (24 checks passed; open: slack and electrical; failed: routing, on two router markers, and
-ir, only on a pending row that no longer matched a miss, which is now removed). Its figures are in the table above and
-in `runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`. `signoff run --release` was
-not run, since the run did not pass. The hand-off views were built from that database by `make views` within `make
-signoff`. `make views-check clock-layer-report FILL_INPUT=route` then ran on them: the views check passed in all four
-modes, and the clock-layer report ends with its FAIL verdict (1,522 pieces below M6, excerpt in
-`runs/r10_clock_layers.txt`).
+Release 1.0 is not signed off. The release database is run r11's: run r10's routed layout (flow scripts of commit
+70faf0e) through the ECO round, fill and final of commit 99ede20, checked by `make signoff SIGNOFF_ARGS=--record`,
+whose verdict was SIGNOFF FAIL (25 checks passed; open: electrical; failed: slack and routing, only on pending rows
+that no longer matched a miss, which are now removed). Its figures are in the table above and in `runs/signoff.csv`.
+What is open is the list above, which matches `signoff/pending`: data transition, and the project's clock transition
+and clock-layer checks. `signoff run --release` was not run, since the run did not pass. The hand-off views were built
+from that database by `make views` within `make signoff`. `make views-check clock-layer-report` then ran on them: the
+views check passed in all four modes, and the clock-layer report ends with its FAIL verdict (1,534 pieces below M6,
+excerpt in `runs/r11_clock_layers.txt`).
