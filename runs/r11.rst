@@ -78,7 +78,7 @@ Sign-off
 The slack and routing items failed only on their pending rows, which no longer matched a miss: every setup, hold,
 pulse-width and period check passes at SS, TT and FF in all four modes, and the router left no marker. Both rows are
 removed. With the rows removed, ``signoff run signoff/calella.toml --only slack,routing,electrical`` on the same
-database passed the slack item (72 of 72) and left electrical open.
+database passed the slack item (72 of 72) and the routing item, and left electrical open (SIGNOFF PARTIAL, 2 passed).
 
 .. list-table::
    :header-rows: 1

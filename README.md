@@ -139,7 +139,8 @@ the machine meanwhile. The die-area goal is judged by `make signoff`, since CI b
 Release 1.0 is not signed off. The release database is run r11's: run r10's routed layout (flow scripts of commit
 70faf0e) through the ECO round, fill and final of commit 99ede20, checked by `make signoff SIGNOFF_ARGS=--record`,
 whose verdict was SIGNOFF FAIL (25 checks passed; open: electrical; failed: slack and routing, only on pending rows
-that no longer matched a miss, which are now removed). Its figures are in the table above and in `runs/signoff.csv`.
+that no longer matched a miss, which are now removed; `signoff run --only slack,routing,electrical` on the same
+database then passed slack and routing and left electrical open). Its figures are in the table above and in `runs/signoff.csv`.
 What is open is the list above, which matches `signoff/pending`: data transition, and the project's clock transition
 and clock-layer checks. `signoff run --release` was not run, since the run did not pass. The hand-off views were built
 from that database by `make views` within `make signoff`. `make views-check clock-layer-report` then ran on them: the
