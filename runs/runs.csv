@@ -46,3 +46,4 @@ r10,b600a53,signoff,384,133155,22346,2385,19436,238.95x159.30,,-37.6,-1178,-2.4,
 r10,67fbf02,eco,384,,22346,2385,,238.95x159.30,,-2.3,,,,92,SS session: setup -37.6 to -2.3 ps estimated with 36 cells; FF session 88 hold buffers; DRT-1231 on an unchanged SE pin; full second route ended with 92 violations; no database
 r11,99ede20,eco,384,,22346,2385,,238.95x159.30,,5.8,,5.2,,0,ECO round on r10's routed database: SS session sized up 6 clock drivers and estimated setup -37.6 to +5.8 ps with 30 cells; FF session 40 hold buffers; 872 nets changed; whole design routed in detail along the kept global routes in a session of its own: no marker in 27 minutes; hold +5.2 ps at FF after extraction; 39 minutes in all
 r11,99ede20,signoff,384,133225,22346,2385,19444,238.95x159.30,,2.9,0,2.0,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup and hold met in every mode and corner (slack and routing failed only on stale pending rows); 68 slew misses at SS (worst 126.8 ps); IR 1.66 / 1.52 %; drc and LVS pass; clock_slew 128 over (worst 50.9 ps); clock_layers 1534 pieces
+r11,974a56e,eco,384,,22346,2385,,238.95x159.30,,5.8,,,,107,trial of the round before commit 99ede20 (scripts not committed as run): routing only the changed nets stopped on DRT-1231 at u_tracker.buffer_header[514]_reg/SE; after removing the wires around it the route held 107 markers from its fifth pass to its 64th; a fresh-session route of the same placement stopped on the same pin; led to the full detailed route of commit 99ede20 (runs/r11.rst)
