@@ -14,11 +14,16 @@ puts "before: setup [format %.1f $before_wns] ps, tns [format %.1f $before_tns] 
 
 set before_cells [cell_states]
 
-# clock transition: a clock net with a pin over the clock limit less a margin at SS gets its driver one size up, or,
-# where the driver is the largest buffer already, the driver of that buffer's input; r10's final database had 26
-# pins over 45 ps a mode, on one leaf net (a BUFx8 with 24 registers), a second-level branch, a third-level branch
-# and two taps, the last three driven by BUFx24
+# clock transition: a clock net with a pin over the clock limit less a margin at SS gets its driver one size up; a
+# net whose driver is the largest cell of its kind already is split, when it has four loads or more, by a copy of
+# its driver beside the half of the loads further from it, or else its driver's own driver is sized up, up to two
+# stages towards the root. r10's final database had 26 pins over 45 ps a mode, on one leaf net (a BUFx8 with 24
+# registers), a second-level branch, a third-level branch and two taps, the last three driven by BUFx24; r11's
+# round sized up the end buffers above the two taps, and their inputs then loaded a third-level branch net over the
+# limit. So the round works in passes, and each pass times the nets again with the sizes and splits of the last.
 set clock_slew_target 43.0
+set clock_split_loads 4
+set clock_passes 3
 set clock_upsize {
     BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
@@ -31,79 +36,196 @@ proc clock_driver {net_name} {
     return ""
 }
 # clock nets from the clock port through buffers and gates, as far as the register and macro clock pins
-set register_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
-}
-set clock_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $clock_nets [$net getName]]} {
-        continue
+proc clock_net_names {} {
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
     }
-    dict set clock_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] ||
-                [dict exists $register_clock_pins $iterm]} {
+    set clock_nets {}
+    set pending [list [[$::block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $clock_nets [$net getName]]} {
             continue
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+        dict set clock_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] ||
+                    [dict exists $register_clock_pins $iterm]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
             }
         }
     }
+    return [dict keys $clock_nets]
 }
-set clock_resized {}
-foreach net_name [dict keys $clock_nets] {
+proc worst_input_slew {net_name} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst <= $clock_slew_target} {
-        continue
-    }
-    set driver [clock_driver $net_name]
-    # up to two stages towards the root, for a net whose driver is the largest buffer
-    for {set stage 0} {$driver ne "" && $stage < 2} {incr stage} {
-        set master [get_property [get_lib_cells -of_objects $driver] name]
-        if {[dict exists $clock_upsize $master]} {
-            break
+    return $worst
+}
+# the split: a copy of the driver, on the same input nets, takes the loads on the far side of the median along the
+# longer side of the loads' bounding box, and stands at their centre; the driver keeps the near side
+proc split_clock_net {net_name driver_name} {
+    set net [$::block findNet $net_name]
+    set driver [$::block findInst $driver_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend loads [list $iterm $x $y]
         }
-        set input_pin [get_pins -quiet [get_full_name $driver]/A]
-        set driver [expr {$input_pin eq "" ? "" : [clock_driver [get_full_name [get_nets -of_objects $input_pin]]]}]
     }
-    if {$driver eq "" || [dict exists $clock_resized [get_full_name $driver]]} {
-        continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set median [lindex $high 0 $axis]
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set moved [expr {$driver_at < $median ? $high : $low}]
+    set name ${driver_name}_split
+    set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+    set output_net [odb::dbNet_create $::block ${name}_net]
+    $output_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $output_net setNonDefaultRule [$net getNonDefaultRule]
     }
-    set master [get_property [get_lib_cells -of_objects $driver] name]
-    if {![dict exists $clock_upsize $master]} {
-        puts "clock net $net_name at [format %.1f $worst] ps: no larger driver for it"
-        continue
+    # a held net, as the tree's are, bars new connections too: it is lifted for the split
+    set held_nets {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            lappend held_nets [$iterm getNet]
+            [$iterm getNet] setDoNotTouch 0
+        }
     }
-    set new_master [dict get $clock_upsize $master]
-    dict set clock_resized [get_full_name $driver] [list $master $new_master]
-    puts "clock net $net_name at [format %.1f $worst] ps: [get_full_name $driver] $master to $new_master"
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+            continue
+        }
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $pin connect $output_net
+        } else {
+            $pin connect [$iterm getNet]
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    # the tree's cells are dont_touch, which bars reconnecting their pins: it is lifted for the move
+    foreach load $moved {
+        lassign $load iterm x y
+        set load_inst [$iterm getInst]
+        set load_held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output_net
+        $load_inst setDoNotTouch $load_held
+        incr sum_x $x
+        incr sum_y $y
+    }
+    foreach held_net $held_nets {
+        $held_net setDoNotTouch 1
+    }
+    if {[$net isDoNotTouch]} {
+        $output_net setDoNotTouch 1
+    }
+    set width [[$driver getMaster] getWidth]
+    $copy setLocation [expr {$sum_x / [llength $moved] - $width / 2}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    return [list $name [llength $moved] [llength $loads]]
 }
-dict for {name masters} $clock_resized {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "no cell $name in the database"
+set clock_resized {}
+set clock_split {}
+set split_nets {}
+for {set pass 1} {$pass <= $clock_passes} {incr pass} {
+    set changed 0
+    foreach net_name [clock_net_names] {
+        # a split net keeps the extracted wire of the whole net until the round routes it again, which overstates
+        # its load, so neither half is judged again; on the first trial the split tap net read as before, and the
+        # pass sized up the end buffer above it twice
+        if {[dict exists $split_nets $net_name]} {
+            continue
+        }
+        set worst [worst_input_slew $net_name]
+        if {$worst <= $clock_slew_target} {
+            continue
+        }
+        set driver [clock_driver $net_name]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [get_property [get_lib_cells -of_objects $driver] name]
+        set load_count [llength [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]]
+        if {![dict exists $clock_upsize $master] && $load_count >= $clock_split_loads &&
+                ![dict exists $clock_split [get_full_name $driver]]} {
+            lassign [split_clock_net $net_name [get_full_name $driver]] copy moved loads
+            dict set clock_split [get_full_name $driver] $copy
+            dict set split_nets $net_name 1
+            dict set split_nets ${copy}_net 1
+            puts "pass $pass: clock net $net_name at [format %.1f $worst] ps: $copy takes $moved of its $loads loads"
+            incr changed
+            continue
+        }
+        # up to two stages towards the root, for a net whose driver is the largest cell of its kind
+        for {set stage 0} {$driver ne "" && $stage < 2} {incr stage} {
+            set master [get_property [get_lib_cells -of_objects $driver] name]
+            if {[dict exists $clock_upsize $master]} {
+                break
+            }
+            set input_pin [get_pins -quiet [get_full_name $driver]/A]
+            set driver [expr {$input_pin eq "" ? "" :
+                [clock_driver [get_full_name [get_nets -of_objects $input_pin]]]}]
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set master [get_property [get_lib_cells -of_objects $driver] name]
+        if {![dict exists $clock_upsize $master]} {
+            puts "pass $pass: clock net $net_name at [format %.1f $worst] ps: no larger driver for it"
+            continue
+        }
+        set new_master [dict get $clock_upsize $master]
+        set inst [$block findInst [get_full_name $driver]]
+        if {![dict exists $clock_resized [get_full_name $driver]]} {
+            dict set clock_resized [get_full_name $driver] [$inst getPlacementStatus]
+        }
+        $inst setDoNotTouch 0
+        replace_cell $driver $new_master
+        $inst setDoNotTouch 1
+        # the tree's cells are fixed: a resized one is released for legalisation and fixed again after it
+        $inst setPlacementStatus PLACED
+        puts "pass $pass: clock net $net_name at [format %.1f $worst] ps: [get_full_name $driver] $master to\
+            $new_master"
+        incr changed
     }
-    $inst setDoNotTouch 0
-    replace_cell [get_cells $name] [lindex $masters 1]
-    $inst setDoNotTouch 1
-    # the tree's cells are fixed: a resized one is released for legalisation and fixed again after it
-    dict lappend clock_resized $name [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-}
-# a swapped cell leaves the parasitics in a state that repair_design refuses (EST-0104): they are set up again as
-# at loading
-if {[dict size $clock_resized] > 0} {
+    if {!$changed} {
+        break
+    }
+    # a swapped cell leaves the parasitics in a state that repair_design refuses (EST-0104): they are set up again
+    # as at loading; a split net keeps the extracted wire of the whole net, which overstates its load until the
+    # round routes it again
     estimate_parasitics -placement
     read_spef $build_dir/route.spef
+}
+puts "clock: [dict size $clock_resized] drivers sized up, [dict size $clock_split] nets split"
+foreach net_name [clock_net_names] {
+    set worst [worst_input_slew $net_name]
+    if {$worst > $clock_slew_target && ![dict exists $split_nets $net_name]} {
+        puts "clock net $net_name left at [format %.1f $worst] ps"
+    }
 }
 set enable_nets {}
 foreach inst [$block getInsts] {
@@ -111,20 +233,10 @@ foreach inst [$block getInsts] {
         lappend enable_nets [[$inst findITerm ENA] getNet]
     }
 }
-foreach net $enable_nets {
-    $net setDoNotTouch 1
-}
-# transition is repaired with scan_en free, since sign-off counts the scan enable tree's pins in every mode
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-foreach net $enable_nets {
-    $net setDoNotTouch 0
-}
-
-# an enable net is held from repair_design, so a buffer that drives one over the limit is sized up instead; the AXI
+# an enable net is held from transition repair, so a buffer that drives one over the limit is sized up instead; the AXI
 # gate's enable runs from its port at the east edge to the gate at the AXI registers' centre
 set enable_driver_master BUFx12f_ASAP7_75t_L
+set enable_resized 0
 foreach net $enable_nets {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -138,22 +250,59 @@ foreach net $enable_nets {
         if {[string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
             puts "enable net [$net getName] at [format %.1f $worst] ps: [get_name $inst] to $enable_driver_master"
             replace_cell $inst $enable_driver_master
+            incr enable_resized
         }
     }
 }
+if {$enable_resized > 0} {
+    estimate_parasitics -placement
+    read_spef $build_dir/route.spef
+}
 
-# every failing endpoint, with a small margin for what rerouting the changed nets adds
+# transition is repaired with scan_en free, since sign-off counts the scan enable tree's pins in every mode, and
+# with a margin: r11's sign-off read up to 85 ps on loads of nets that this repair had left under 70 ps on the
+# round's own extraction
+set eco_slew_margin 5
+set eco_cap_margin 5
+proc repair_transition {} {
+    foreach net $::enable_nets {
+        $net setDoNotTouch 1
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+    set_case_analysis 0 [get_ports scan_en]
+    foreach net $::enable_nets {
+        $net setDoNotTouch 0
+    }
+}
+repair_transition
+
+
+# every failing endpoint, with a small margin for what rerouting the changed nets adds; no buffer is removed, since
+# the repair judges a removal on the estimated wires of the merged net: in r11's round it removed ten buffers, and
+# two nets that took their loads read 127 and 81 ps of transition at sign-off
 set eco_setup_margin 5
 set eco_setup_iterations 100
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
+proc repair_setup {} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_iterations $::eco_setup_iterations \
+        -skip_buffer_removal -verbose
+}
+repair_setup
 # a second pass starts from the first one's sizes: on r10 the first stopped at -2.3 ps on two endpoints (RSZ-0062)
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
-        -verbose
+    repair_setup
+}
+# transition again, since the setup repair sizes and buffers on its own terms, then setup once more if that cost any
+repair_transition
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_setup
 }
 legalize_changed $before_cells
-dict for {name masters} $clock_resized {
-    [$block findInst $name] setPlacementStatus [lindex $masters 2]
+dict for {name status} $clock_resized {
+    [$block findInst $name] setPlacementStatus $status
+}
+dict for {name copy} $clock_split {
+    [$block findInst $copy] setPlacementStatus [[$block findInst $name] getPlacementStatus]
 }
 set after_cells [cell_states]
 set added [expr {[dict size $after_cells] - [dict size $before_cells]}]
@@ -178,5 +327,6 @@ puts $report "setup_estimate_ps [format %.1f $after_wns]"
 puts $report "setup_misses_estimate $after_misses"
 puts $report "cells_added $added"
 puts $report "clock_drivers_resized [dict size $clock_resized]"
+puts $report "clock_nets_split [dict size $clock_split]"
 close $report
 write_db $build_dir/eco_setup.odb
