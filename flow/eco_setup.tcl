@@ -260,10 +260,10 @@ if {$enable_resized > 0} {
 }
 
 # transition is repaired with scan_en free, since sign-off counts the scan enable tree's pins in every mode, and
-# with a margin: r11's sign-off read up to 85 ps on loads of nets that this repair had left under 70 ps on the
-# round's own extraction
-set eco_slew_margin 5
-set eco_cap_margin 5
+# with a margin for what the round's detailed route of the whole design changes: with 5 % in r12, 19 pins read 70 to
+# 72.6 ps at SS at sign-off
+set eco_slew_margin 10
+set eco_cap_margin 10
 proc repair_transition {} {
     foreach net $::enable_nets {
         $net setDoNotTouch 1
@@ -278,23 +278,28 @@ proc repair_transition {} {
 repair_transition
 
 
-# every failing endpoint, with a small margin for what rerouting the changed nets adds; no buffer is removed, since
-# the repair judges a removal on the estimated wires of the merged net: in r11's round it removed ten buffers, and
-# two nets that took their loads read 127 and 81 ps of transition at sign-off
-set eco_setup_margin 5
+# every failing endpoint, with a margin for what the detailed route changes (with 5 ps in r12, the estimate of
+# +5.0 ps read -0.5 ps at SS at sign-off, on two endpoints); no buffer is removed, since the repair judges a removal
+# on the estimated wires of the merged net: in r11's round it removed ten buffers, and two nets that took their loads
+# read 127 and 81 ps of transition at sign-off
+set eco_setup_margin 10
 set eco_setup_iterations 100
 proc repair_setup {} {
     repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_iterations $::eco_setup_iterations \
         -skip_buffer_removal -verbose
 }
+proc setup_short {} {
+    expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::eco_setup_margin}
+}
 repair_setup
-# a second pass starts from the first one's sizes: on r10 the first stopped at -2.3 ps on two endpoints (RSZ-0062)
-if {[sta::worst_slack_cmd max] < 0} {
+# a second pass starts from the first one's sizes: on r10 the first stopped at -2.3 ps on two endpoints, and on r13
+# at +2.2 ps on four endpoints within the margin (RSZ-0062)
+if {[setup_short]} {
     repair_setup
 }
 # transition again, since the setup repair sizes and buffers on its own terms, then setup once more if that cost any
 repair_transition
-if {[sta::worst_slack_cmd max] < 0} {
+if {[setup_short]} {
     repair_setup
 }
 legalize_changed $before_cells

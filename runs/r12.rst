@@ -139,4 +139,9 @@ A stage that removes the wires of the nets near each marker of the round's route
 others' wires was tried on r12's ECO database, with six threads. Its first round removed 41 nets within 1 um of the two
 markers, among them a scan enable net, and the router then stopped on DRT-1231 at ``u_link_ingress.entry_tag[532]_reg/SE``,
 a pin of that net far from the markers. The second round removed 279 nets within 2 um; it was stopped after 20 minutes
-in pin access. The stage now starts from the nets that the markers name.
+in pin access. A second trial started from the nets that the markers name: of those, only ``rdata[36]`` has a wire,
+since ``rdata[30]`` and ``rdata[31]`` are unused outputs of the register file whose nets hold its pin alone, so the
+markers lie between a wire and the pins of two unrouted nets. Routing ``rdata[36]`` again stopped on DRT-1231 at the
+same scan enable pin, which none of the removed nets reaches: the router, routing some nets among the wires of the
+others, finds no access point on that pin whatever it reroutes. The second round (164 nets within 1 um) was stopped
+after 40 minutes. No clean-up stage was kept; r13's round routed with no marker.
