@@ -267,9 +267,11 @@ error.
      - Reach global routing with about 60 ps of setup margin at SS, and repair each class (link ports, tracker read
        and crossbar, credit loop, source and tag flops) on extracted parasitics.
      - sign-off setup of ``func`` at SS, with the worst path of each class
-     - fixed. The clock-gate enable class of r07 is removed by an RTL change (commit 7d6d690). Sign-off of r10's routed
-       database missed setup by 37.6 ps at SS on 142 register paths (r07: 40.5 ps on 57, r05: 56.7 ps on 498); after
-       the ECO round, sign-off of r11 meets setup in every mode and corner, worst +2.9 ps at SS (``runs/r11.rst``).
+     - open, by 0.3 ps. The clock-gate enable class of r07 is removed by an RTL change (commit 7d6d690). Sign-off of
+       r10's routed database missed setup by 37.6 ps at SS on 142 register paths (r07: 40.5 ps on 57, r05: 56.7 ps on
+       498); after the ECO round, sign-off of r11 met setup, worst +2.9 ps at SS, and r12 and r13, whose rounds also
+       repair transition, miss by 0.5 and 0.3 ps on one or two endpoints: the round's route of the whole design moved
+       setup by 5.5 and 10.6 ps against its estimate (``runs/r11.rst``, ``runs/r12.rst``, ``runs/r13.rst``).
    * - C5
      - Data transition. Sign-off of r05 finds 740 pins over 70 ps at SS, worst 216 ps at a clock-gate enable and
        208 ps at ``scan_out[1]``, because nothing repaired slew on extracted parasitics after the ECO round crashed.
@@ -277,9 +279,11 @@ error.
      - Repair slew on routed parasitics, with a buffer of its own for each ``scan_out`` and for each high-fanout
        enable.
      - sign-off's electrical check at SS, TT and FF
-     - open, improved in count. Sign-off of r11 finds 68 pins over 70 ps at SS (r10: 113, r07: 160, r05: 740), but
-       the worst is 126.8 ps (r10: 85.4 ps), on a net that took the loads of a buffer that the ECO round's setup repair
-       removed on estimated parasitics (``runs/r11.rst``).
+     - open, improved. Sign-off of r12 finds 19 pins over 70 ps at SS and none at TT or FF, worst 72.6 ps, once the
+       ECO round keeps its setup repair from removing buffers and repairs transition after it (r11: 68 at SS, worst
+       126.8 ps; r10: 113; r05: 740). r13, with a margin of 10 % in place of 5 %, finds 20 at SS and 4 at TT and FF,
+       worst 98.1 ps on a scan enable branch net that the round routed again without changing it
+       (``runs/r12.rst``, ``runs/r13.rst``).
    * - C6
      - ``scan_en`` timed in the shift modes. Every sign-off mode holds ``scan_en`` by case analysis, so no mode times
        its distribution, and the flow's multicycle of nine core cycles on ``scan_en`` rests on timing that is not run.
@@ -297,8 +301,11 @@ error.
      - The new tree has no delay chains and no tree-builder nets above the leaf drivers, and the router holds every
        net above them to M6 and M7.
      - ``make clock-layer-report`` (``scripts/clock_layers``) on the final database
-     - open. r11's final database has 1,534 pieces below M6, 1,320 on the tap nets (r10: 1,522, r07: 1,423, r05:
-       5,857).
+     - open. r13's final database has 1,522 pieces below M6, most on the tap nets (r12: 1,508, r11: 1,534, r10:
+       1,522, r07: 1,423, r05: 5,857). Routing the 297 nets above the leaf drivers first, with M2 to M5 blocked
+       outside their cells, gave each pin its stack of vias and passes ``scripts/clock_layers`` on those nets alone
+       (none below M6), but left 6,558 violations in its first pass, 5,123 against the blockage, and the route of the
+       rest around them did not progress; it is not in the flow (``runs/r12.rst``, ``runs/r13.rst``).
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.
@@ -306,10 +313,11 @@ error.
      - Build the tree to meet 45 ps at SS, with leaf drivers sized for their clusters and clock gates cloned where a
        gate has more registers than one cluster.
      - ``scripts/clock_slew`` at every mode and corner, and sign-off's clock check
-     - open. Sign-off's clock checks pass on r11, and ``scripts/clock_slew`` finds 128 pins over 45 ps, worst 50.9 ps
-       at SS at a tap net (r10: 104, worst 49.2 ps at a leaf net; r07: 632, worst 100 ps). The ECO round's clock
-       sizing cleared the leaf net and the second-level branch but loaded the third-level branch above the two end
-       buffers that it sized up (``runs/r11.rst``).
+     - fixed. ``scripts/clock_slew`` passes on r12's and r13's final databases in every mode and corner, worst 44.6 ps
+       at SS (r11: 128 pins over 45 ps, worst 50.9 ps; r10: 104; r07: 632). The ECO round times the clock nets again
+       after each pass, and splits a net whose driver is the largest cell already, by a copy of the driver at the far
+       half of its loads (two tap nets and two third-level branches), in place of sizing up the buffers above it
+       (``runs/r12.rst``).
    * - C9
      - Power grid. Sign-off of r05 reads a static drop of 4.67 % at the register files, each of which met one M5
        strap a net, and 71 markers of M7.W.2 at the supply stacks, whose 12 cut columns make an M7 pad 1.54 um wide.
@@ -330,7 +338,8 @@ error.
        converge on r10 (DRT-1231, then 107 markers that 64 passes did not clear), so the round's last session routes
        the whole design in detail along the kept global routes. On r10's routed database it added 70 cells, ended
        with no marker and hold at +5.2 ps at FF in 39 minutes, and its database passes setup and hold in sign-off
-       (``runs/r11.rst``).
+       (``runs/r11.rst``). r13's round added 266 cells against its bound of 400 and routed with no marker; r12's left
+       two markers at a register file's unused read data pins, which its route stage had left too.
    * - C11
      - CI time. A CI run in a clean clone took 38 minutes, most of it in placement, against an aim of 20 minutes.
      - moderate

@@ -10,9 +10,9 @@ Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline
 242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
 east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
-**The block is not signed off.** The figures on this page come from run r11 (run r10's routed database after the ECO
-round), whose sign-off meets setup and hold in every mode and corner and fails on data transition, and whose own
-checks fail on clock transition and the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
+**The block is not signed off.** The figures on this page come from run r13 (run r10's routed database after the ECO
+round of commit 62aeff9), whose sign-off meets hold in every mode and corner, misses setup by 0.3 ps on one endpoint
+at SS and fails on data transition, and whose own checks fail on the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
 each table names the command that gives its figures again.
 
 Pins
@@ -243,7 +243,7 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
    :widths: 50 25 25
 
    * - part
-     - r11 sign-off, TT (mW)
+     - r13 sign-off, TT (mW)
      - r07 sign-off, TT (mW)
    * - whole block
      - 94.6
@@ -264,12 +264,13 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
      - 1.9
      - 1.9
 
-Run r10's sign-off (commit b600a53) read 94.5 mW for the whole block; its parts were not broken down.
+Run r11's sign-off read the same parts to the tenth of a milliwatt; run r10's (commit b600a53) read 94.5 mW for the
+whole block, and its parts were not broken down.
 
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the
-block's figure. The figures below are from the voltage files of run r10's sign-off; run r11's sign-off reads the same
-worst drop at the same register file (1.66 % and 1.52 %), and its other places were not read.
+block's figure. The figures below are from the voltage files of run r10's sign-off; the sign-offs of runs r11 and
+r13 read the same worst drop at the same register file (1.66 % and 1.52 %), and their other places were not read.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +374,8 @@ it reaches a register or macro clock pin, and every other net of the clock netwo
 from ``clk``, its driver, and its wire length on each layer. The report then lists every wire piece below M6. A piece
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
-ends with the check's verdict line. ``runs/r11_clock_layers.txt`` is an excerpt of it on r11's final database, which
-fails the rule with 1,534 pieces counted as routing, 1,320 of them on the tap nets.
+ends with the check's verdict line. ``runs/r13_clock_layers.txt`` is an excerpt of it on r13's final database, which
+fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets).
 
 Grade set-up
 ------------
@@ -422,14 +423,14 @@ Each item stands in ``signoff/pending`` with its figure.
    :widths: 20 80
 
    * - item
-     - r11's figure and state
+     - r13's figure and state
+   * - setup
+     - -0.3 ps at SS in ``func`` on one endpoint (``entry_header[9]_reg`` to ``u_escalation.rejected_home[172]_reg``);
+       every other mode and corner meets setup, and hold is met everywhere
    * - data transition
-     - 68 pins over 70 ps at SS (19 at TT, 14 at FF), worst 126.8 ps, on two nets that took the loads of buffers that
-       the ECO round's setup repair removed, and on a few logic and scan enable nets
-   * - clock transition
-     - 128 clock pin slews over 45 ps (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS (own check); the
-       sign-off's clock checks pass
+     - 20 pins over 70 ps at SS, 4 at TT and 4 at FF, worst 98.1 ps at SS, on the scan enable branch net
+       ``scan_enable_branch_7_net`` and a few logic nets
    * - clock layers
-     - 1,534 wire pieces of clock nets above the leaf drivers lie below M6, 1,320 of them on the tap nets
+     - 1,522 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets
    * - clock insertion
      - 330 ps at the median at SS at the tree stage, 294.5 ps mean on r11's final database, against about 300 ps

@@ -14,43 +14,43 @@ The picture is run r10's database after the clock tree (`make unit-picture STAGE
 the centre, retry queues north and south, age tables east, the reservation record west), the pins on the die edges,
 and the clock trunk, H-tree and taps drawn as straight lines from each buffer to the buffers that it drives.
 
-**The block is not signed off.** Run r11 (`runs/r11.rst`) is run r10's routed database (`runs/r10.rst`) taken
-through the ECO round, fill and final, and `make signoff` gave SIGNOFF FAIL. Setup and hold now pass at every corner
-and mode, and so do the router's check, the static drop, the layout rules, LVS and every clock check of sign-off.
-Data transition at SS, TT and FF is open, and `scripts/clock_slew` and `scripts/clock_layers` fail. Every miss is in
-`signoff/pending` with its figure and cause.
+**The block is not signed off.** Run r13 (`runs/r13.rst`) is run r10's routed database (`runs/r10.rst`) taken
+through the ECO round, fill and final, and `make signoff` gave SIGNOFF FAIL. Hold, the router's check, the static
+drop, the layout rules, LVS, every clock check of sign-off and `scripts/clock_slew` pass. Setup misses by 0.3 ps on one
+endpoint at SS, data transition is over at 20 pins at SS and 4 at TT and FF, and `scripts/clock_layers` fails. Every
+miss is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures of the layout come from run r11: run r10's stages from synthesis to routing ran the scripts of commit
+Figures of the layout come from run r13: run r10's stages from synthesis to routing ran the scripts of commit
 70faf0e, and the ECO round, fill, final and the sign-off (`make signoff SIGNOFF_ARGS=--record`, recorded in
-`runs/signoff.csv`) ran the scripts of commit 99ede20. Run r10 is the same routed database signed off without the ECO
-round, for comparison (`runs/r10.rst`).
+`runs/signoff.csv`) ran the scripts of commit 62aeff9. Run r11 is the same routed database through the ECO round of
+commit 99ede20 (`runs/r11.rst`), for comparison; run r12 (`runs/r12.rst`) lies between them.
 
-| target | specification | measured (r11) | r10 | source |
+| target | specification | measured (r13) | r11 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r11 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r13 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r11 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r11 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +2.9 ps; met in every mode and corner | -37.6 ps on 142 endpoints | sign-off of r11 |
-| hold in every mode and corner | met | +2.0 ps (func, FF, `home3_reserved_credit`); met | -2.4 ps on 4 scan links | sign-off of r11 |
-| clock insertion | about 300 ps at SS aged | mean 294.5 ps at SS on the final database; 8 stages to every register | tree stage 316 / 330 / 339 ps (5 %, median, 95 %), mean 299.1 ps routed | `make clock-arrival` on r11, r10 tree stage |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r13 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r13 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | -0.3 ps at SS in `func` on one endpoint (`entry_header[9]_reg` to `u_escalation.rejected_home[172]_reg`), met in the other modes and corners; not met | +2.9 ps | sign-off of r13 |
+| hold in every mode and corner | met | +1.6 ps (func, FF, `home1_rsp_data[1]`); met | +2.0 ps | sign-off of r13 |
+| clock insertion | about 300 ps at SS aged | mean 293.5 ps at SS on the final database; 8 stages to every register | mean 294.5 ps; tree stage 316 / 330 / 339 ps (5 %, median, 95 %) | sign-off of r13 (`clock_latency_ns`), r10 tree stage |
 | tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | same stage | r10 tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | 2 end-of-line markers on M4 | sign-off of r11 |
-| data transition | 70 ps | 68 pins over at SS, worst 126.8 ps; not met | 113 pins, 85.4 ps | sign-off of r11 |
-| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r11 |
-| clock transition | 45 ps in every mode and corner | 128 pin slews over in the twelve mode and corner pairs (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS at `_182497__clone_1/CLK`; not met | 104 over, 49.2 ps | `scripts/clock_slew` on r11's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,534 pieces below M6; not met | 1,522 | `scripts/clock_layers` on r11's final database |
-| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r11 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r11 |
-| power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.5 mW | sign-off of r11 |
-| SLVT share | at most 25 % of cells | 1.85 % (2,461 of 133,225) | 1.76 % | `scripts/slvt_share` on r11's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r11 |
-| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r11's final database |
-| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r11 |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r13 |
+| data transition | 70 ps | 20 pins over at SS, 4 at TT and 4 at FF, worst 98.1 ps at SS at `scan_enable_leaf_67/A`; not met | 68, 19 and 14 pins, 126.8 ps | sign-off of r13 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r13 |
+| clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 44.6 ps at SS at `u_link_ingress.entry_tag[94]_reg/CLK`; met | 128 over, 50.9 ps | `scripts/clock_slew` on r13's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met | 1,534 | `scripts/clock_layers` on r13's final database |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r13 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r13 |
+| power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r13 |
+| SLVT share | at most 25 % of cells | 1.90 % (2,540 of 133,421) | 1.85 % | `scripts/slvt_share` on r13's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r13 |
+| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r13's final database |
+| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r13 |
 | CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
@@ -59,21 +59,23 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r11: setup and hold at every corner and mode (r10: -37.6 ps on 142 register paths and -2.4 ps on 4 scan
-links), the router's markers, and the ECO round's convergence (it now routes the whole design in detail along the
-kept global routes, in a session of its own; `runs/r11.rst`). Closed in r10 and kept: the static drop, hold at the
-AXI inputs in the shift modes, and the clock-gate enable that led r07's setup report (a post-freeze RTL change, see the
-specification's RTL freeze section). Closed in r07 and kept: the clock checks of sign-off, the layout rules, port
-buffers, scan enable timing in the shift modes, chain order by leaf net.
+Closed in r13: clock transition in every mode and corner (r11: 128 pin slews over 45 ps), since the ECO round times
+the clock nets again after each pass and splits a net whose driver is already the largest (`runs/r12.rst`). Closed
+in r11 and kept: hold at every corner and mode, the router's markers, and the ECO round's convergence. Closed in r10
+and kept: the static drop, hold at the AXI inputs in the shift modes, and the clock-gate enable that led r07's setup
+report (a post-freeze RTL change, see the specification's RTL freeze section). Closed in r07 and kept: the clock checks
+of sign-off, the layout rules, port buffers, scan enable timing in the shift modes, chain order by leaf net.
 
 Open, each in `signoff/pending`:
 
-- 68 pins over the 70 ps transition at SS (19 at TT, 14 at FF), worst 126.8 ps, on two nets that took the loads of
-  buffers that the ECO round's setup repair removed, and on a few logic and scan enable nets.
-- 128 clock pin slews over 45 ps (23 a mode at SS, 4 at TT, 5 at FF), worst 50.9 ps at SS, at a tap net and the third-level branch above the two end
-  buffers that the ECO round sized up.
-- 1,534 wire pieces below M6 on the clock nets above the leaves, 1,320 of them on the tap nets, where the router
-  joins neighbouring leaf drivers' pins on M2 to M5.
+- Setup misses by 0.3 ps on one endpoint at SS in `func` (r12: 0.5 ps on two; r11 met it by 2.9 ps). The ECO round
+  estimated +10.3 ps, but its last session routes every net again, which moved setup by 10.6 ps.
+- 20 pins over the 70 ps transition at SS, 4 at TT and 4 at FF, worst 98.1 ps, on a scan enable branch net that the
+  round did not change but routed again (r12: 19 at SS, none at TT or FF, worst 72.6 ps).
+- 1,522 wire pieces below M6 on the clock nets above the leaves, most on the tap nets, where the router joins leaf
+  drivers' pins in neighbouring rows on M3 and M4. Routing these nets first with M2 to M5 blocked outside their
+  cells meets the rule on those nets, but the route of the rest around them did not progress, so it is not in the
+  flow (`runs/r12.rst`, `runs/r13.rst`).
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
@@ -81,9 +83,9 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
-- `make script-cases` ran on r11's final database and every one of its 13 bad inputs was caught. The clock-layer and
-  clock-slew cases are caught on a database that fails those checks already (1,535 pieces against 1,534, 160 slews
-  against 128), so they show little until the checks pass. `make views-check-cases` did not run on r11.
+- `make script-cases` last ran on r11's final database, where every one of its 13 bad inputs was caught; it did not
+  run on r13. The clock-layer case is caught on a database that fails that check already, so it shows little until
+  the check passes. `make views-check-cases` did not run on r11, r12 or r13.
 
 ## Using the repository
 
@@ -136,13 +138,12 @@ the machine meanwhile. The die-area goal is judged by `make signoff`, since CI b
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r11's: run r10's routed layout (flow scripts of commit
-70faf0e) through the ECO round, fill and final of commit 99ede20, checked by `make signoff SIGNOFF_ARGS=--record`,
-whose verdict was SIGNOFF FAIL (25 checks passed; open: electrical; failed: slack and routing, only on pending rows
-that no longer matched a miss, which are now removed; `signoff run --only slack,routing,electrical` on the same
-database then passed slack and routing and left electrical open). Its figures are in the table above and in `runs/signoff.csv`.
-What is open is the list above, which matches `signoff/pending`: data transition, and the project's clock transition
-and clock-layer checks. `signoff run --release` was not run, since the run did not pass. The hand-off views were built
-from that database by `make views` within `make signoff`. `make views-check clock-layer-report` then ran on them: the
-views check passed in all four modes, and the clock-layer report ends with its FAIL verdict (1,534 pieces below M6,
-excerpt in `runs/r11_clock_layers.txt`).
+Release 1.0 is not signed off. The release database is run r13's: run r10's routed layout (flow scripts of commit
+70faf0e) through the ECO round, fill and final of commit 62aeff9, checked by `make signoff SIGNOFF_ARGS=--record`,
+whose verdict was SIGNOFF FAIL (26 checks passed; failed: slack; open: electrical). Its figures are in the table above
+and in `runs/signoff.csv`. What is open is the list above, which matches `signoff/pending`: setup by 0.3 ps on one
+endpoint, data transition, and the project's clock-layer check; the slack row was added after the run. `signoff run
+--release` was not run, since the run did not pass. The hand-off views were built from that database by `make views`
+within `make signoff`. `make views-check clock-layer-report` then ran on them: the views check passed in all four
+modes, and the clock-layer report ends with its FAIL verdict (1,522 pieces below M6, excerpt in
+`runs/r13_clock_layers.txt`).
