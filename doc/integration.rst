@@ -136,7 +136,7 @@ page gives the reasons for each budget and the exceptions.
 
 The insertion delay and the spread of the port registers' arrivals below come from ``make clock-arrival`` on the final
 database, with the parasitics of its hand-off SPEF. Each arrival is midway between the early and the late arrival of
-the rising edge, as the port budgets count it, and macros are left out. Every row is run r11's
+the rising edge, as the port budgets count it, and macros are left out. Every row is run r13's
 (``make clock-arrival`` on the final database after its ECO round).
 
 .. list-table::
@@ -152,36 +152,36 @@ the rising edge, as the port budgets count it, and macros are left out. Every ro
      - ``axi_clk`` mean, AXI port registers most from it (ps)
    * - ``func`` (aged)
      - SS
-     - 294.5
-     - 268.1 and 310.2
-     - 15.8
-     - 19.7
-     - 287.9, 12.6
+     - 293.5
+     - 264.6 and 310.4
+     - 12.0
+     - 22.4
+     - 290.4, 12.6
    * - ``func`` (aged)
      - FF
-     - 190.4
-     - 172.3 and 203.8
-     - 11.9
-     - 13.5
-     - 181.3, 8.3
+     - 190.3
+     - 170.3 and 202.7
+     - 9.4
+     - 14.2
+     - 183.3, 8.3
    * - ``func_fresh``
      - SS
-     - 286.7
-     - 260.9 and 302.2
-     - 15.4
-     - 19.1
-     - 280.1, 12.2
+     - 285.7
+     - 257.4 and 302.2
+     - 11.7
+     - 21.9
+     - 282.6, 12.2
    * - ``func_fresh``
      - FF
-     - 185.8
-     - 168.0 and 199.1
-     - 11.7
-     - 13.2
-     - 176.8, 8.1
+     - 185.7
+     - 166.1 and 197.9
+     - 9.3
+     - 13.9
+     - 178.8, 8.1
 
-In run r11 every register is eight stages from the pin, and the port registers lie within 19.7 ps of the mean at SS
-(r10 before its ECO round: 24.7 ps; r07: 23.4 ps; r05: 53.2 ps at the home ports, whose registers sat at the latest
-arrival of the tree builder's tree).
+In run r13 every register is eight stages from the pin, and the port registers lie within 22.4 ps of the mean at SS
+(r11: 19.7 ps; r10 before its ECO round: 24.7 ps; r07: 23.4 ps; r05: 53.2 ps at the home ports, whose registers sat at
+the latest arrival of the tree builder's tree). Sign-off's port skew limit at SS is 55.6 ps.
 
 Resets
 ------
@@ -433,4 +433,4 @@ Each item stands in ``signoff/pending`` with its figure.
    * - clock layers
      - 1,522 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets
    * - clock insertion
-     - 330 ps at the median at SS at the tree stage, 294.5 ps mean on r11's final database, against about 300 ps
+     - 330 ps at the median at SS at the tree stage, 293.5 ps mean on r13's final database, against about 300 ps

@@ -37,7 +37,7 @@ commit 99ede20 (`runs/r11.rst`), for comparison; run r12 (`runs/r12.rst`) lies b
 | mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r13 |
 | core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | -0.3 ps at SS in `func` on one endpoint (`entry_header[9]_reg` to `u_escalation.rejected_home[172]_reg`), met in the other modes and corners; not met | +2.9 ps | sign-off of r13 |
 | hold in every mode and corner | met | +1.6 ps (func, FF, `home1_rsp_data[1]`); met | +2.0 ps | sign-off of r13 |
-| clock insertion | about 300 ps at SS aged | mean 293.5 ps at SS on the final database; 8 stages to every register | mean 294.5 ps; tree stage 316 / 330 / 339 ps (5 %, median, 95 %) | sign-off of r13 (`clock_latency_ns`), r10 tree stage |
+| clock insertion | about 300 ps at SS aged | mean 293.5 ps at SS on the final database; 8 stages to every register | mean 294.5 ps; tree stage 316 / 330 / 339 ps (5 %, median, 95 %) | `make clock-arrival` on r13, r10 tree stage |
 | tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | same stage | r10 tree stage |
 | routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r13 |
 | data transition | 70 ps | 20 pins over at SS, 4 at TT and 4 at FF, worst 98.1 ps at SS at `scan_enable_leaf_67/A`; not met | 68, 19 and 14 pins, 126.8 ps | sign-off of r13 |
@@ -51,7 +51,7 @@ commit 99ede20 (`runs/r11.rst`), for comparison; run r12 (`runs/r12.rst`) lies b
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r13 |
 | scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r13's final database |
 | size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r13 |
-| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads | | see below |
+| CI time | about 20 minutes | 31 minutes in a clean clone at eight threads; the CI run of the last landing took 2,067 s (34 minutes) | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -79,7 +79,7 @@ Open, each in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes 31 minutes against 20, most of them in timing-driven global placement and synthesis.
+- CI takes 31 to 34 minutes against 20, most of them in timing-driven global placement and synthesis.
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
