@@ -117,3 +117,14 @@ The blocked first pass of r12's trials (``runs/r12.rst``) was run again on r13's
 
 So the structure that the clock-layer rule asks for can be built. What is not solved is the route of the rest around
 it: the router's incremental pass, with about 1,400 violations left on the clock nets themselves, did not progress.
+
+Hand-off views and reports
+--------------------------
+
+``make views`` ran within ``make signoff``. ``make views-check`` then passed in ``func``, ``func_fresh``, ``shift``
+and ``shift_fresh``; ``make clock-layer-report`` ends with FAIL at 1,522 pieces (excerpt ``runs/r13_clock_layers.txt``);
+``make clock-arrival`` reads a mean of 293.5 ps at SS in ``func``, port registers within 22.4 ps of it (Integration
+notes). ``make script-cases`` caught each of its 13 bad inputs; the clock-slew case fails with 32 slews over 45 ps on a
+database that passes the check. ``signoff run signoff/calella.toml --only slack,electrical`` on the same database,
+after the slack row was added to ``signoff/pending``, shows both items open under their rows (SIGNOFF PARTIAL).
+``make views-check-cases`` did not run.

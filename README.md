@@ -83,9 +83,10 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
-- `make script-cases` last ran on r11's final database, where every one of its 13 bad inputs was caught; it did not
-  run on r13. The clock-layer case is caught on a database that fails that check already, so it shows little until
-  the check passes. `make views-check-cases` did not run on r11, r12 or r13.
+- `make script-cases` ran on r13's final database and every one of its 13 bad inputs was caught; the clock-slew case
+  now fails on a database that passes the check (32 slews over 45 ps). The clock-layer case is caught on a database
+  that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes. `make
+  views-check-cases` did not run on r11, r12 or r13.
 
 ## Using the repository
 
