@@ -274,10 +274,13 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` a
   the clock nets above the leaf drivers to M6 and M7 with double spacing and routes on 12 threads.
 * ``eco`` runs in four sessions on the routed database. The first extracts its parasitics and writes them as SPEF,
   since extraction drops the router's patches from the database in memory (r07's round extracted and routed in one
-  session, and its detailed route met millions of violations on unchanged nets). The second loads SS alone. It sizes
-  up the driver of each clock net with a pin over 43 ps, or the driver one stage up where the driver is already the
-  largest buffer, then repairs transition (with ``scan_en`` free, since sign-off counts the scan enable tree in every
-  mode) and setup on every failing endpoint. The third loads FF alone, repairs hold, locks every unchanged cell
+  session, and its detailed route met millions of violations on unchanged nets). The second loads SS alone. In up to
+  three passes, each timing the clock nets again, it sizes up the driver of each clock net with a pin over 43 ps; a
+  net whose driver is already the largest cell and that has four loads or more is split by a copy of the driver at
+  the far half of its loads, and another net gets the driver one stage up sized. It then repairs transition with a
+  margin of 10 % (with ``scan_en`` free, since sign-off counts the scan enable tree in every mode), setup with a margin
+  of 10 ps and no buffer removal, in a second pass where the first ends within the margin, and transition again after
+  setup. The third loads FF alone, repairs hold, locks every unchanged cell
   through legalization and routes the changed nets globally. A threshold swap does not count as a change, since the
   kit's flavours of a cell differ only in their implant layers. The fourth removes every signal wire and routes the
   whole design in detail along the kept global routes, in a session of its own. It fails on any unrouted net or on
@@ -290,7 +293,10 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``fill`` a
   its fifth pass to its 64th, where the changed nets met the unchanged nets' wires, which the router left in place.
   A full route of the round's placement in a fresh session, with the global routes kept, ended with no marker. On
   r10 the round added 70 cells, took 39 minutes (27 of them in detailed routing) and ended with hold at +5.2 ps at FF
-  after extraction (``runs/r11.rst``).
+  after extraction (``runs/r11.rst``). With the margins of commit 62aeff9 it added 266 cells and routed with no marker
+  (``runs/r13.rst``). Since every net is routed again, the sign-off of the round's database differs from the
+  session's estimate: by 2.9, 5.5 and 10.6 ps of setup in r11, r12 and r13, and by up to 35 ps of transition on a long
+  net that the round did not change.
 * ``fill`` places fillers of both threshold voltages and connects supplies; ``final`` writes the final database, its
   DEF and the GDS that sign-off reads.
 
