@@ -12,8 +12,8 @@ east sides and 1.08 um on the north and south sides. The outline in the hand-off
 
 **The block is not signed off.** The figures on this page come from run r13 (run r10's routed database after the ECO
 round of commit 62aeff9), whose sign-off meets hold in every mode and corner, misses setup by 0.3 ps on one endpoint
-at SS and fails on data transition, and whose own checks fail on the clock-layer rule (see `Open items`_). Where a figure is an earlier run's, the table says so, and
-each table names the command that gives its figures again.
+at SS and fails on data transition, and whose own checks fail on the clock-layer rule (see `Open items`_). Where a
+figure is an earlier run's, the table says so, and each table names the command that gives its figures again.
 
 Pins
 ----

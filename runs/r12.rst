@@ -103,7 +103,7 @@ estimate. Both are within what the round's detailed route of the whole design mo
 were too small. The two markers are those of r10's route stage; r11's round, on another netlist, had none there.
 
 Clock layers: routing the nets above the leaf drivers first (trials)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Of r11's 1,534 pieces below M6, 1,320 lie on tap nets, and most join the clock pins of two leaf drivers in
 neighbouring rows on M3 or M4 (for example 1.24 um of M3 from ``_181757__clone_3`` to ``_182257__clone_5`` on
@@ -136,9 +136,9 @@ Clean-up of the round's markers (trial)
 ---------------------------------------
 
 A stage that removes the wires of the nets near each marker of the round's route and routes them again among the
-others' wires was tried on r12's ECO database, with six threads. Its first round removed 41 nets within 1 um of the two
-markers, among them a scan enable net, and the router then stopped on DRT-1231 at ``u_link_ingress.entry_tag[532]_reg/SE``,
-a pin of that net far from the markers. The second round removed 279 nets within 2 um; it was stopped after 20 minutes
+others' wires was tried on r12's ECO database, with six threads. Its first round removed 41 nets within 1 um of the
+two markers, and the router then stopped on DRT-1231 at ``u_link_ingress.entry_tag[532]_reg/SE``, far from the
+markers. The second round removed 279 nets within 2 um; it was stopped after 20 minutes
 in pin access. A second trial started from the nets that the markers name: of those, only ``rdata[36]`` has a wire,
 since ``rdata[30]`` and ``rdata[31]`` are unused outputs of the register file whose nets hold its pin alone, so the
 markers lie between a wire and the pins of two unrouted nets. Routing ``rdata[36]`` again stopped on DRT-1231 at the

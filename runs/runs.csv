@@ -50,7 +50,7 @@ r11,974a56e,eco,384,,22346,2385,,238.95x159.30,,5.8,,,,107,trial of the round be
 r12,2d790fd,eco,384,,22346,2385,,238.95x159.30,,5.0,,4.2,,2,ECO round on r10's routed database: SS session repaired transition with a 5 % margin before and after setup (84 buffers) and setup without buffer removal (estimate -37.6 to +5.0 ps); sized up 5 clock drivers and split 4 clock nets; FF session 69 hold buffers (hold -21.1 ps before); 162 cells; 1542 nets changed; whole design routed again: 2 end-of-line markers on M4 at u_retry_queue.u_north as in r10's route stage; hold +4.2 ps at FF after extraction
 r12,2d790fd,signoff,384,133317,22346,2385,19457,238.95x159.30,,-0.5,-0.8,2.4,0,2,make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL; setup -0.5 ps at SS func on 2 endpoints; hold +2.4 ps; 19 slew misses at SS (worst 72.6 ps) and none at TT or FF; 2 router markers; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew PASS (worst 44.6 ps); clock_layers 1508 pieces
 r12,,clock-first trial,384,,22346,2385,,238.95x159.30,,,,,,,trials on r11's eco_placed.odb (scripts not committed): the 297 clock nets above the leaf drivers routed alone with M2 to M5 blocked outside their cells gave 6549 violations after the first 15-minute pass and the router crashed (signal 11) writing access points back; with M6 and M7 as the only routing layers DRT-0255; no routed database (runs/r12.rst)
-r12,,clean-up trial,384,,22346,2385,,238.95x159.30,,,,,,2,trial on r12's ECO database: wires of 41 nets within 1 um of the two markers removed and routed again; DRT-1231 on a scan enable pin of one of them far from the markers; a second round (279 nets) stopped after 20 minutes in pin access; a second trial routing only rdata[36] (the one wire among the nets that the markers name) stopped on DRT-1231 at the same pin; no stage kept (runs/r12.rst)
+r12,,clean-up trial,384,,22346,2385,,238.95x159.30,,,,,,2,trial on r12's ECO database: wires of 41 nets within 1 um of the two markers removed and routed again; DRT-1231 on a scan enable pin far from the markers; a second round (279 nets) stopped after 20 minutes in pin access; a second trial routing only rdata[36] (the one wire among the nets that the markers name) stopped on DRT-1231 at the same pin; no stage kept (runs/r12.rst)
 r13,62aeff9,eco,384,,22346,2385,,238.95x159.30,,10.3,,4.0,,0,ECO round on r10's routed database with a 10 % transition margin (186 buffers) and a 10 ps setup margin with a second setup pass (estimate -37.6 to +10.3 ps); same clock sizing and splits as r12; 69 hold buffers; 266 cells; 2800 nets changed; whole design routed again: no marker after 9 passes; hold +4.0 ps at FF after extraction
 r13,62aeff9,signoff,384,133421,22346,2385,19469,238.95x159.30,,-0.3,-0.3,1.6,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL (failed: slack; open: electrical); setup -0.3 ps at SS func on 1 endpoint; hold +1.6 ps; 20 slew misses at SS and 4 at TT and FF (worst 98.1 ps on scan_enable_branch_7_net); routing clean; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew PASS (worst 44.6 ps); clock_layers 1522 pieces
 r13,,clock-first trial,384,,22346,2385,,238.95x159.30,,,,,,,trial on r13's eco_placed.odb (scripts not committed): first pass of the 297 clock nets above the leaf drivers with M2 to M5 blocked outside their cells and the other nets left unrouted: 6558 violations (5123 against the blockage); scripts/clock_layers on that database passed (301 nets; 10418 um on M6 and M7; none below M6); the route of the whole design that followed ran its first pass for 37 minutes on eight threads without a progress line and was stopped (runs/r13.rst)
