@@ -12,8 +12,12 @@ ci:
 ci-placed:
 	scripts/run_steps ci-gplace ci-early ci-floorplan
 
+# the function checks keep off the flow's cores, since the timing-driven placement is the longest step of CI
+FUNCTION_CPUS ?= $(shell cores=$$(nproc); \
+    if [ $$cores -gt $(FLOW_THREADS) ]; then echo $(FLOW_THREADS)-$$((cores - 1)); else echo 0-$$((cores - 1)); fi)
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	taskset -c $(FUNCTION_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff_ci
 
 ci-xcheck:
 	scripts/xcheck
@@ -23,10 +27,13 @@ ci-xcheck:
 ci-gplace:
 	STAGE_THREADS=$(FLOW_THREADS) taskset -c $(FLOW_CPUS) scripts/check_gplace $(FLOW_DIR)/gplace.odb
 
+# the early run has twelve sessions (four modes at three corners); the function lane has finished by the time the
+# placement has, so all of them run at once
+EARLY_JOBS := 12
 ci-early:
 	rm -rf build/signoff_early
 	test -f $(FLOW_DIR)/gplace.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/gplace.odb --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_JOBS) --early $(FLOW_DIR)/gplace.odb --out build/signoff_early
 
 ci-floorplan:
 	scripts/check_floorplan --global-placement $(FLOW_DIR)/gplace.odb
