@@ -209,3 +209,41 @@ proc wire_to_special {source_wire net} {
     }
     return $count
 }
+
+# nets made regular again with the wires of the same nets in another block, each checked against its source
+proc wires_back {nets source_block} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        set source_wire [[$source_block findNet [$net getName]] getWire]
+        copy_wire $source_wire $net
+        if {[wire_signature $source_wire] ne [wire_signature [$net getWire]]} {
+            error "the copy of [$net getName] differs from its source"
+        }
+    }
+}
+
+# nets held as fixed special wiring, from the wires of the same nets in a block (this one or another)
+proc wires_to_special {nets source_block} {
+    set boxes 0
+    foreach net $nets {
+        set source_wire [[$source_block findNet [$net getName]] getWire]
+        if {$source_wire eq "NULL"} {
+            error "[$net getName] has no wire in [$source_block getName]"
+        }
+        incr boxes [wire_to_special $source_wire $net]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $boxes
+}
+
+# the block of another database
+proc read_block {path} {
+    set source_db [odb::dbDatabase_create]
+    odb::read_db $source_db $path
+    return [[$source_db getChip] getBlock]
+}

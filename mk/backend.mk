@@ -65,7 +65,7 @@ ISLANDS_DIR ?= build/trials/clock_islands
 islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) STAGE_THREADS=$(ROUTE_THREADS) \
     taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
-.PHONY: clock-islands clock-islands-move
+.PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -73,6 +73,25 @@ clock-islands:
 clock-islands-move:
 	$(call islands_session,clock_islands_move)
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/moved.odb $(ISLANDS_DIR)/moved
+
+# trial on the route stage's global routes (runs/r17.rst): the clock cells moved out of the rows under the M6 strap
+# pairs, the clock nets routed first in their islands with the other pins' access points kept free (the pass alone
+# again with clock-islands-pass), then the signal nets round them with clock-islands-signals
+clock-islands-first clock-islands-pass clock-islands-signals: ISLANDS_DIR = build/trials/islands_first
+clock-islands-first: ISLANDS_DB = $(BACKEND_DIR)/global_route.odb
+clock-islands-first:
+	@mkdir -p $(ISLANDS_DIR)
+	$(call islands_session,islands_first)
+	cat $(ISLANDS_DIR)/islands_first.txt
+	$(MAKE) --no-print-directory clock-islands-pass
+clock-islands-pass:
+	$(call islands_session,islands_pass)
+	cat $(ISLANDS_DIR)/islands_pass.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands.odb $(ISLANDS_DIR)/islands
+clock-islands-signals:
+	$(call islands_session,islands_signals)
+	cat $(ISLANDS_DIR)/islands_signals.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/routed.odb $(ISLANDS_DIR)/routed
 
 
 # layout picture of the final database

@@ -1,0 +1,159 @@
+# islands round the cells of the clock nets above the leaf drivers (runs/r16.rst, runs/r17.rst)
+
+# outlines of the cells and ports on the nets
+proc net_outlines {nets} {
+    set outlines {}
+    set seen {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $seen [$inst getName]]} {
+                dict set seen [$inst getName] 1
+                set box [$inst getBBox]
+                lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $outlines
+}
+
+# each outline grows by the clock-layer check's access margin; where two grown outlines overlap, each gives up the far
+# side of the line halfway between the cells, less half a moat, on the axis along which they lie further apart, so
+# that no wire below M6 joins two cells without crossing the blockage
+proc island_boxes {outlines margin moat} {
+    set islands [lmap box $outlines {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }]
+    set grown $islands
+    set order [lsort -integer -indices [lmap box $grown {lindex $box 0}]]
+    set count [llength $grown]
+    for {set a 0} {$a < $count} {incr a} {
+        set i [lindex $order $a]
+        lassign [lindex $grown $i] ix0 iy0 ix1 iy1
+        for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+            set j [lindex $order $b]
+            lassign [lindex $grown $j] jx0 jy0 jx1 jy1
+            if {$jx0 >= $ix1} {
+                break
+            }
+            if {$jy0 >= $iy1 || $jy1 <= $iy0} {
+                continue
+            }
+            lassign [lindex $outlines $i] cx0 cy0 cx1 cy1
+            lassign [lindex $outlines $j] dx0 dy0 dx1 dy1
+            if {max($dy0 - $cy1, $cy0 - $dy1) >= max($dx0 - $cx1, $cx0 - $dx1)} {
+                set low [expr {$cy0 <= $dy0 ? $i : $j}]
+                set high [expr {$cy0 <= $dy0 ? $j : $i}]
+                set line [expr {([lindex $outlines $low 3] + [lindex $outlines $high 1]) / 2}]
+                lset islands $low 3 [expr {min([lindex $islands $low 3], $line - $moat / 2)}]
+                lset islands $high 1 [expr {max([lindex $islands $high 1], $line + $moat / 2)}]
+            } else {
+                set low [expr {$cx0 <= $dx0 ? $i : $j}]
+                set high [expr {$cx0 <= $dx0 ? $j : $i}]
+                set line [expr {([lindex $outlines $low 2] + [lindex $outlines $high 0]) / 2}]
+                lset islands $low 2 [expr {min([lindex $islands $low 2], $line - $moat / 2)}]
+                lset islands $high 0 [expr {max([lindex $islands $high 0], $line + $moat / 2)}]
+            }
+        }
+    }
+    return $islands
+}
+
+# blockages on the layers outside the islands, in bands between island edges
+proc block_outside {block islands layer_names} {
+    set die [$block getDieArea]
+    set ys [list [$die yMin] [$die yMax]]
+    foreach box $islands {
+        lassign $box x0 y0 x1 y1
+        lappend ys [expr {max([$die yMin], min([$die yMax], $y0))}] [expr {max([$die yMin], min([$die yMax], $y1))}]
+    }
+    set ys [lsort -integer -unique $ys]
+    set blockages {}
+    set band_start [$die yMin]
+    set band_free {}
+    for {set k 0} {$k < [llength $ys] - 1} {incr k} {
+        set y0 [lindex $ys $k]
+        set y1 [lindex $ys [expr {$k + 1}]]
+        set covered {}
+        foreach box $islands {
+            if {[lindex $box 1] < $y1 && [lindex $box 3] > $y0} {
+                lappend covered [list [lindex $box 0] [lindex $box 2]]
+            }
+        }
+        set free {}
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $covered] {
+            lassign $span c0 c1
+            if {$c0 > $x} {
+                lappend free [list $x $c0]
+            }
+            set x [expr {max($x, $c1)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend free [list $x [$die xMax]]
+        }
+        if {$free ne $band_free} {
+            foreach span $band_free {
+                lappend blockages [list [lindex $span 0] $band_start [lindex $span 1] $y0]
+            }
+            set band_free $free
+            set band_start $y0
+        }
+    }
+    foreach span $band_free {
+        lappend blockages [list [lindex $span 0] $band_start [lindex $span 1] [$die yMax]]
+    }
+    foreach layer_name $layer_names {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        foreach box $blockages {
+            odb::dbObstruction_create $block $layer {*}$box
+        }
+    }
+    return [llength $blockages]
+}
+
+# the islands by square buckets of the given size, for look-ups by point
+proc island_buckets {islands bucket_size} {
+    set buckets {}
+    foreach box $islands {
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+            for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+                dict lappend buckets $bx,$by $box
+            }
+        }
+    }
+    return $buckets
+}
+
+# other signal pins inside the islands: each as its iterm and the island that holds it
+proc pins_in_islands {block islands upper_names} {
+    set bucket_size 5000
+    set buckets [island_buckets $islands $bucket_size]
+    set pins {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $upper_names [$net getName]]} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set key [expr {[$pin xMin] / $bucket_size}],[expr {[$pin yMin] / $bucket_size}]
+            if {![dict exists $buckets $key]} {
+                continue
+            }
+            foreach box [dict get $buckets $key] {
+                lassign $box x0 y0 x1 y1
+                if {[$pin xMax] > $x0 && [$pin xMin] < $x1 && [$pin yMax] > $y0 && [$pin yMin] < $y1} {
+                    lappend pins [list $iterm $box]
+                }
+            }
+        }
+    }
+    return $pins
+}
