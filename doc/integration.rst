@@ -13,8 +13,9 @@ east sides and 1.08 um on the north and south sides. The outline in the hand-off
 **The sign-off passes; the clock-layer requirement is open.** The figures on this page come from run r15 (run r10's
 routed database after the ECO round of commit 60c5352, with its split and threshold-swap stages), whose sign-off gave
 SIGNOFF PASS for ``calella`` (28 checks passed): setup, hold and data transition are met in every mode and corner. The
-project's own clock-layer check fails (see `Open items`_). Where a figure is an earlier run's, the table says so, and
-each table names the command that gives its figures again.
+project's own clock-layer check fails (see `Open items`_). Run r18 rebuilt every stage from a clean checkout of commit
+cb3f83f, and its databases, sign-off verdict and recorded figures are r15's exactly. Where a figure is an earlier
+run's, the table says so, and each table names the command that gives its figures again.
 
 Pins
 ----

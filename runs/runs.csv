@@ -57,7 +57,7 @@ r13,,clock-first trial,384,,22346,2385,,238.95x159.30,,,,,,,trial on r13's eco_p
 r14,3ccb809,eco_vt,384,,22346,2385,,238.95x159.30,,4.3,,4.0,,0,threshold swaps on r13's routed ECO database and its own extraction (no new wire): 5 drivers to SL for transition and 3 cells for setup; setup -0.3 to +4.3 ps at SS; pins over 70 ps at SS 20 to 4 (all on scan_enable_branch_7_net); hold +4.0 ps at FF unchanged
 r14,3ccb809,signoff,384,133421,22346,2385,19469,238.95x159.30,,4.3,0,1.6,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL (failed: slack only on its stale pending row; open: electrical); setup +4.3 ps; hold +1.6 ps; 4 slew misses at SS / TT / FF on scan_enable_branch_7_net (worst 93.4 ps); routing clean; IR 1.66 / 1.52 %; drc and LVS pass; clock_slew PASS; clock_layers 1522 pieces
 r14,,split trial,384,,22346,2385,,238.95x159.30,,-0.3,,,,0,trials on r13's eco.odb (scripts not committed): scan_enable_branch_7_net split by a copy of its driver and only the changed nets routed among the unchanged wires; DRT-1231 at u_response.queue_entry[191]_reg/SE with 8 and 12 threads; after the retry 10 markers held for 60 passes; removing the wires of the nets that they name and routing again left no marker; the halves read at most 46.5 ps at SS
-r15,60c5352,eco,384,,22346,2385,,238.95x159.30,,10.3,,4.0,,0,the ECO round's first sessions again on r10's routed database after the procs moved to flow/eco_procs.tcl: r13's figures exactly (5 clock drivers sized up, 4 clock nets split, 266 cells, 2800 nets, hold +4.0 ps at FF, no marker)
+r15,60c5352,eco,384,,22346,2385,,238.95x159.30,,10.3,,4.0,,0,the ECO round's first sessions again on r10's routed database after the procs moved to flow/eco_procs.tcl: r13's figures exactly (5 clock drivers sized up; 4 clock nets split; 266 cells; 2800 nets; hold +4.0 ps at FF; no marker)
 r15,e1a4826,eco_split,384,,22346,2385,,238.95x159.30,,,,,,10,first form of the stage: marker rounds within the route session repeated the same 10 markers; stopped in its second round
 r15,60c5352,eco_split,384,,22346,2385,,238.95x159.30,,-0.3,,,,0,scan_enable_branch_7_net (98.0 ps; 93.4 ps with its driver in SL) split in two; 3 nets changed; DRT-1231 retry at u_response.queue_entry[191]_reg/SE (203 nets); 10 markers held; a fresh session routing the 10 marker nets again left none; 216 nets routed in all
 r15,60c5352,eco_vt,384,,22346,2385,,238.95x159.30,,4.3,,4.0,,0,4 drivers to SL for transition and 3 cells for setup on eco_split's extraction: setup -0.3 to +4.3 ps at SS; pins over 70 ps 12 to 0; hold +4.0 ps at FF unchanged
@@ -68,3 +68,4 @@ r16,83d1d97,clock islands,384,,22346,2385,,238.95x159.30,,,,,,1002,make clock-is
 r16,,clock islands move trial,384,,22346,2385,,238.95x159.30,,,,,,11395,trials on r15's eco_vt.odb: island-routed clock wires put among the other nets' wires; as regular wires 4087 then 4081 violations and DRT-1231 at u_link_ingress.entry_tag[3192]_reg/D; as fixed special wiring 5724 then 5717 and DRT-1231 at the same pin; after the retry 11755 and 11395 and DRT-1231 at u_dispatch.queue_slot[613]_reg/SE; stopped; blockages cut back from the kept wires gave 195457 violations in the first pass; stopped (runs/r16.rst b1 c1 d1)
 r16,83d1d97,clock islands move,384,,22346,2385,,238.95x159.30,,,,,,25999,make clock-islands-move on the database of make clock-islands: 5942 then 5928 violations and DRT-1231 at u_link_ingress.entry_tag[3192]_reg/D; after retries 12205 / 11801 then 18542 / 17635 then 25999 after the first pass of the third retry; stopped (runs/r16.rst)
 r16,71ef5d6,clock islands,384,,22346,2385,,238.95x159.30,,,,,,1025,make clock-islands ISLANDS_KEEP_PINS=1 (M2 blocked over the 60363 other signal pins inside the islands): 43 pieces below M6; then make clock-islands-move on it: 5657 then 5649 violations and DRT-1231 at u_link_ingress.entry_tag[3192]_reg/D; stopped (runs/r16.rst)
+r18,cb3f83f,signoff,384,133422,22346,2385,19469,238.95x159.30,,4.3,0,1.5,0,0,make signoff SIGNOFF_ARGS=--record on a clean clone with an empty build/ and HOME: every database from synthesis to final identical to r10 and r15; SIGNOFF PASS (28 passed) with r15's recorded figures; clock_layers 1522 pieces; views-check PASS in four modes (runs/r18.rst)

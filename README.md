@@ -21,7 +21,9 @@ threshold-swap stages, then fill and final. `make signoff` gave SIGNOFF PASS for
 hold, data transition, the router's check, the static drop, the layout rules, LVS and every clock check of sign-off
 pass, as do `scripts/clock_slew` and the other own checks but one. The project's clock-layer check
 (`scripts/clock_layers`) fails, so the requirement that the clock nets above the leaf drivers lie on M6 and M7 is not
-met; it stands in `signoff/pending` with its figure and cause.
+met; it stands in `signoff/pending` with its figure and cause. Run r18 (`runs/r18.rst`) rebuilt the whole flow from a
+clean checkout of commit cb3f83f with an empty `build/`: every database from synthesis to final is byte for byte
+r15's, and its sign-off gave the same verdict and the same recorded figures.
 
 ## Targets and measured results
 
