@@ -314,8 +314,12 @@ error.
        islands round each cell (its outline grown by the check's 0.3 um, cut halfway to any neighbour) left
        43 to 61 pieces on the clock nets alone, most where a cell lies under an M6 strap pair, but routed among the
        other nets' wires the clock stacks took neighbouring pins' access (DRT-1231) and the violations did not fall
-       (``make clock-islands``, ``runs/r16.rst``). The next step is at the tree stage (clock cells out of the rows
-       under the M6 strap pairs) and the route stage (the island pass before the signal nets).
+       (``make clock-islands``, ``runs/r16.rst``). In r17, on the route stage's global routes, 225 clock cells
+       moved out of the rows under the strap pairs, the island pass kept the other pins' access points free and
+       left 29 pieces, and the signal nets then routed round those wires with no violation and every pin accessed
+       (``make clock-islands-first``, ``make clock-islands-signals``, ``runs/r17.rst``). 71 violations between the
+       clock wires and the supply or other pins remain, and the steps are not yet in the flow, which needs the
+       tree stage onwards again (about five hours); r18 rebuilt the flow as it stands.
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.

@@ -10,6 +10,22 @@ set source_block [read_block $out_dir/islands.odb]
 set boxes [wires_to_special $upper $source_block]
 puts "clock nets [llength $upper] as fixed special wiring, $boxes boxes"
 
+# access points of the earlier sessions dropped, as in the route stage's input: with them the router's write-back
+# stopped (DRT-0300) after a clean route
+set pin_access {}
+foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    dict set pin_access [[$inst getMaster] getName],$index [list [$inst getMaster] $index]
+    $inst setPinAccessIdx 0
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
+foreach entry [dict values $pin_access] {
+    lassign $entry master index
+    $master clearPinAccess $index
+}
+
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $layer_adjustment
 set_global_routing_layer_adjustment M6-M7 0.0

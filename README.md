@@ -31,7 +31,8 @@ Figures of the layout come from run r15: run r10's stages from synthesis to rout
 70faf0e, and the ECO round, fill, final and the sign-off (`make signoff SIGNOFF_ARGS=--record`, recorded in
 `runs/signoff.csv`) ran the scripts of commit 60c5352. Run r13 is the same routed database through the ECO round of
 commit 62aeff9, without the split and threshold-swap stages (`runs/r13.rst`), for comparison; run r14
-(`runs/r14.rst`) is r13's round with the swaps alone.
+(`runs/r14.rst`) is r13's round with the swaps alone. Run r18 rebuilt every stage from a clean checkout of commit
+cb3f83f, and its sign-off and own checks gave their figures in the r15 column again (`runs/r18.rst`).
 
 | target | specification | measured (r15) | r13 | source |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ commit 62aeff9, without the split and threshold-swap stages (`runs/r13.rst`), fo
 | data transition | 70 ps | none over in any mode and corner; met | 20 pins over at SS, 4 at TT and FF, worst 98.1 ps | sign-off of r15 |
 | clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r15 |
 | clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 44.6 ps at SS at `u_link_ingress.entry_tag[94]_reg/CLK`; met | none over, 44.6 ps | `scripts/clock_slew` on r15's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met (trial r16, commits 83d1d97 and 71ef5d6: 43 to 61 with the clock nets routed alone in islands, not a routed database) | 1,522 | `scripts/clock_layers` on r15's final database; `make clock-islands` for r16 |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met (trial r17, commit 58ef4f7: 29 in a routed database with the clock cells out of the strap rows and the clock nets routed first in islands, 71 violations left, not through the ECO round or sign-off) | 1,522 | `scripts/clock_layers` on r15's final database; `make clock-islands-first` and `make clock-islands-signals` for r17 |
 | layout rules | no deck violation | pass; LVS passes | pass | sign-off of r15 |
 | static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 1.66 % VDD, 1.52 % VSS | sign-off of r15 |
 | power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r15 |
@@ -80,10 +81,11 @@ the shift modes, chain order by leaf net.
 Open, in `signoff/pending`:
 
 - 1,522 wire pieces below M6 on the clock nets above the leaves, most on the tap nets, where the router joins
-  leaf drivers' pins a few rows apart on M3. Routing these nets alone in islands round their cells (`make
-  clock-islands`) leaves 43 to 61 pieces, most at cells under the M6 strap pairs, but the route of the other nets around
-  those wires did not converge, so it is not in the flow (`runs/r12.rst`, `runs/r13.rst`, `runs/r16.rst`). The next
-  step is at the tree and route stages.
+  leaf drivers' pins a few rows apart on M3. Trial r17 moved the clock cells out of the rows under the M6 strap
+  pairs, routed these nets first in islands round their cells with the other pins' access points kept free, and
+  then routed the signal nets round them with no violation: 29 pieces are left, and 71 violations between the clock
+  wires and the supply or other pins (`runs/r16.rst`, `runs/r17.rst`). The steps are not in the flow yet, since they
+  need the flow from the tree stage and the ECO round again.
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
@@ -116,6 +118,7 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make views` | GDS, abstract LEF, logical and physical netlists, SPEF, a flat SDC per mode and Liberty of `func` and `func_fresh` at SS and FF, from `VIEWS_DB` (default `build/flow/final.odb`) into a `views` folder beside it |
 | `make views-check` | loads the views together in fresh sessions and fails on an unlinked cell, an unannotated net, an unconstrained endpoint or an SDC object that matches nothing (outside CI); `make views-check-cases` runs it against its bad inputs |
 | `make clock-islands` | trial on the routed database: the clock nets above the leaf drivers routed alone in islands round their cells, then the clock-layer check (`runs/r16.rst`); `make clock-islands-move` then moves those wires among the other nets' wires |
+| `make clock-islands-first` | trial on the route stage's global routes: the clock cells moved out of the rows under the M6 strap pairs, then the island pass (`make clock-islands-pass` alone) with the other pins' access points kept free, then the clock-layer check (`runs/r17.rst`); `make clock-islands-signals` then routes the signal nets round those wires |
 | `make clock-layer-report` | the clock-layer report of the final database: wire per layer of every clock net above the leaf drivers, every piece below M6 with its reason, and a verdict |
 | `make clock-arrival` | insertion delay and port register arrivals of `func` and `func_fresh` at SS and FF, one corner a session |
 | `make picture` | the layout picture of the final database |
@@ -152,10 +155,11 @@ placement repeats. The die-area goal is judged by `make signoff`, since CI build
 
 Release 1.0 is not signed off. The release database is run r15's: run r10's routed layout (flow scripts of commit
 70faf0e) through the ECO round, fill and final of commit 60c5352, checked by `make signoff SIGNOFF_ARGS=--record`, whose
-verdict was SIGNOFF PASS for `calella` (28 checks passed). Its figures are in the table above and in `runs/signoff.csv`.
-What is open is the list above, which matches `signoff/pending`: the project's clock-layer check. `signoff run
---release` was not run, since `signoff/pending` is not empty. The hand-off views were built from that database by `make
-views` within `make signoff`. `make views-check clock-layer-report clock-arrival` then ran on them (their commands
-called directly while `make signoff` ran its own checks): the views check passed in all four modes, the clock-layer
-report ends with its FAIL verdict (1,522 pieces below M6, excerpt in `runs/r15_clock_layers.txt`), and the clock
-arrivals match r13's to within 0.5 ps (mean 293.5 ps at SS and 190.3 ps at FF in `func`).
+verdict was SIGNOFF PASS for `calella` (28 checks passed). Run r18 then ran `make signoff SIGNOFF_ARGS=--record` and
+`make views views-check clock-layer-report` on a clean checkout of commit cb3f83f with an empty `build/`: every
+database from synthesis to final came out byte for byte as r15's, the verdict was again SIGNOFF PASS with 28 checks,
+and the recorded figures in `runs/signoff.csv` did not change (`runs/r18.rst`). Those figures are in the table above.
+What is open is the list above, which matches `signoff/pending`: the project's clock-layer check, which fails in both
+runs with 1,522 pieces below M6. `signoff run --release` was not run, since `signoff/pending` is not empty. In r18 the
+views check passed in all four modes, and the clock-layer report ran to its FAIL verdict (excerpt of r15's identical
+report in `runs/r15_clock_layers.txt`).
