@@ -364,9 +364,12 @@ error.
      - moderate
      - Stop CI's flow after global placement and run the function checks beside it.
      - a timed CI run in a clean clone
-     - partly. A clean clone of commit 478aeea passed in 1,586 s (26 minutes) at eight threads: the function lane
-       took 9 minutes, and the flow lane 22 minutes to global placement, then 4 minutes for the checks of the placed
-       database, which now run side by side (commit 903630d: 31 minutes). The aim of 20 minutes is not met.
+     - partly. A clean clone of commit f97f3c0 passed in 1,452 s (24 minutes) at eight threads: the function lane,
+       now on the cores that the flow leaves free, took 10 minutes, and the flow lane 22 minutes to global
+       placement, then 2 minutes for the checks of the placed database, which run side by side with the early
+       sign-off run's twelve sessions at once (commit 478aeea: 1,586 s, commit 903630d: 31 minutes). Global
+       placement's resizer sets the time, and more threads do not shorten it (``runs/r18.rst``). The aim of 20 minutes is not
+       met.
    * - C12
      - README picture. The README's picture is r05's filled layout, a database that fails sign-off, and it does not
        show where the units lie.

@@ -48,6 +48,15 @@ the resizer of the first timing-driven iteration, and the detailed routes of ``r
 most of the rest. Other trials shared the machine from 05:12 on (``runs/r17.rst``), so the times are longer than on
 an idle machine.
 
+Global placement at nine threads
+--------------------------------
+
+To see whether CI could place faster with more threads, ``flow/gplace.tcl`` ran once more on the same ``pdn.odb`` in a
+scratch copy whose settings set nine threads in place of eight (not committed). It gave a byte-identical
+``gplace.odb`` in 1,056 s, on cores that it shared with r18 and r17. By the times at which its log grew, most of the run went
+to the resizer of the first timing-driven iteration, so the thread count neither changes the placement nor shortens
+it much.
+
 Sign-off
 --------
 
