@@ -115,6 +115,10 @@ between clock wires and the supply straps or other nets' pins were not counted a
 ``write_db`` wrote the database and then raised "invalid command name odb", which was not explained; the database
 loads and the clock-layer check reads it.
 
+``runs/r17_routed_units.png`` is ``flow/unit_picture.py`` on the routed database: the placement after the move, by
+unit, with the macros, the pins and the clock trunk, H-tree and taps drawn as straight lines from each buffer to the
+buffers that it drives. It shows the structure, not the wires.
+
 Next step
 ---------
 

@@ -71,4 +71,4 @@ r16,71ef5d6,clock islands,384,,22346,2385,,238.95x159.30,,,,,,1025,make clock-is
 r18,cb3f83f,signoff,384,133422,22346,2385,19469,238.95x159.30,,4.3,0,1.5,0,0,make signoff SIGNOFF_ARGS=--record on a clean clone with an empty build/ and HOME: every database from synthesis to final identical to r10 and r15; SIGNOFF PASS (28 passed) with r15's recorded figures; clock_layers 1522 pieces; views-check PASS in four modes (runs/r18.rst)
 r17,58ef4f7,clock islands first,384,,22346,2385,,238.95x159.30,,,,,0,,trial on r10's global_route.odb: 225 of 3035 clock cells moved out of the rows under the M6 strap pairs (2.48 um at most); global routes without overflow; island pass in the same session as the pin access ran without its blockages (the router had read the design already): 1371 pieces below M6 (runs/r17.rst)
 r17,58ef4f7,clock islands pass,384,,22346,2385,,238.95x159.30,,,,,,615,make clock-islands-pass in a session of its own (5 threads; 60591 access points of other pins kept free): 29 pieces below M6 against r16's 61 and r15's 1522; 615 violations (544 against the blockages; 55 at the supply; 15 at other pins; 1 between clock nets) (runs/r17.rst)
-r17,,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,make clock-islands-signals (8 threads): the signal nets routed round the island wires held as special wiring with no violation after 8 iterations and every pin accessed; 29 pieces below M6 in the routed database; the first session stopped on DRT-0300 at write-back and the committed form drops the earlier access points (runs/r17.rst)
+r17,40545c0,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,make clock-islands-signals (8 threads): the signal nets routed round the island wires held as special wiring with no violation after 8 iterations and every pin accessed; 29 pieces below M6 in the routed database; the first session stopped on DRT-0300 at write-back and the committed form drops the earlier access points (runs/r17.rst)
