@@ -368,8 +368,10 @@ error.
        now on the cores that the flow leaves free, took 10 minutes, and the flow lane 22 minutes to global
        placement, then 2 minutes for the checks of the placed database, which run side by side with the early
        sign-off run's twelve sessions at once (commit 478aeea: 1,586 s, commit 903630d: 31 minutes). Global
-       placement's resizer sets the time, and more threads do not shorten it (``runs/r18.rst``). The aim of 20 minutes is not
-       met.
+       placement's resizer sets the time, and more threads do not shorten it (``runs/r18.rst``). Its timing-driven
+       iterations each rebuffer every driver on one thread, and the first such pass takes about 12 minutes wherever
+       it comes. Without them the stage takes 53 s, but the placement stage's repair starts at -899 ps against
+       -165 ps and had not converged after 660 iterations (``runs/r20.rst``). The aim of 20 minutes is not met.
    * - C12
      - README picture. The README's picture is r05's filled layout, a database that fails sign-off, and it does not
        show where the units lie.

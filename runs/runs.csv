@@ -72,3 +72,7 @@ r18,cb3f83f,signoff,384,133422,22346,2385,19469,238.95x159.30,,4.3,0,1.5,0,0,mak
 r17,58ef4f7,clock islands first,384,,22346,2385,,238.95x159.30,,,,,0,,trial on r10's global_route.odb: 225 of 3035 clock cells moved out of the rows under the M6 strap pairs (2.48 um at most); global routes without overflow; island pass in the same session as the pin access ran without its blockages (the router had read the design already): 1371 pieces below M6 (runs/r17.rst)
 r17,58ef4f7,clock islands pass,384,,22346,2385,,238.95x159.30,,,,,,615,make clock-islands-pass in a session of its own (5 threads; 60591 access points of other pins kept free): 29 pieces below M6 against r16's 61 and r15's 1522; 615 violations (544 against the blockages; 55 at the supply; 15 at other pins; 1 between clock nets) (runs/r17.rst)
 r17,40545c0,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,make clock-islands-signals (8 threads): the signal nets routed round the island wires held as special wiring with no violation after 8 iterations and every pin accessed; 29 pieces below M6 in the routed database; the first session stopped on DRT-0300 at write-back and the committed form drops the earlier access points (runs/r17.rst)
+r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.6,0,,0,,trial A: global_placement -timing_driven_net_reweight_overflow {20}: global placement 1036 s (r18 1014 s); repair at placement from -129.6 ps; global route WNS -50.5 ps TNS -10565 ps (runs/r20.rst)
+r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.7,0,,0,,trial B: -timing_driven_net_reweight_overflow {40 20}: 1111 s; repair from -115.0 ps; global route WNS -25.0 ps TNS -3410 ps (runs/r20.rst)
+r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.1,0,,0,,trial C: -timing_driven_net_reweight_overflow {30}: 1006 s; repair from -191.8 ps; global route WNS -65.4 ps TNS -26140 ps (runs/r20.rst)
+r20,cf084e0,place,384,,22346,,,238.95x159.30,,-478,,,,,trial D: global placement without -timing_driven: 53 s; repair at placement from -899.3 ps after 27589 buffers; stopped at -478 ps after 660 iterations (runs/r20.rst)

@@ -90,7 +90,8 @@ Open, in `signoff/pending`:
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
 - CI takes about 24 minutes against 20, most of them in synthesis and timing-driven global placement (1,317 s of a
-  clean clone's 1,452 s).
+  clean clone's 1,452 s). A placement without the timing-driven iterations takes under a minute but starts the
+  placement stage's repair 734 ps further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
@@ -133,10 +134,11 @@ leaves free, and the three checks of the placed database then run side by side, 
 twelve sessions at once. A clean clone of commit f97f3c0 with an empty HOME passed in 1,452 s (24 minutes) against an
 aim of 20, with nothing else running on the machine: the function lane took 597 s, and the flow lane 1,317 s to
 global placement, then 131 s for its checks (commit 478aeea: 1,345 s and 238 s). Global placement alone takes about
-17 minutes, most of them in the resizer of its first timing-driven iteration: the stage gave the same database at nine
-threads as at eight and was no faster (`runs/r18.rst`). Meeting the aim needs a
-change to that stage, and with it a new back end. The die-area goal is judged by `make signoff`, since CI builds no
-routed layout.
+17 minutes, most of them in one pass of the resizer that rebuffers every driver on one thread: the stage gave the same
+database at nine threads as at eight and was no faster (`runs/r18.rst`). Run r20 (`runs/r20.rst`) moved and dropped
+its timing-driven iterations: every schedule that keeps one took 1,006 to 1,111 s, and the placement without them
+took 53 s but left the placement stage's repair at -899 ps against -165 ps, so the flow keeps its placement and the
+aim of 20 minutes is not met. The die-area goal is judged by `make signoff`, since CI builds no routed layout.
 
 ## Layout of the repository
 
