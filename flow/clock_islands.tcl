@@ -1,11 +1,6 @@
 # the clock nets above the leaf drivers routed alone on a routed database, with M2 to M5 blocked outside an island
 # round each of their cells; the other nets keep neither wires nor global routes here (runs/r16.rst)
 source flow/trial_setup.tcl
-set upper [upper_clock_nets $block]
-set upper_names {}
-foreach net $upper {
-    dict set upper_names [$net getName] 1
-}
 
 # wires and global routes
 foreach net [$block getNets] {

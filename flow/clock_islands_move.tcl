@@ -1,8 +1,6 @@
 # the island-routed clock wires of flow/clock_islands.tcl moved into the routed database as fixed special wiring,
 # the other nets routed again where they meet them, and the clock wires then made regular again (runs/r16.rst)
 source flow/trial_setup.tcl
-source flow/eco_procs.tcl
-set upper [upper_clock_nets $block]
 set source_block [read_block $out_dir/islands.odb]
 
 set boxes [wires_to_special $upper $source_block]

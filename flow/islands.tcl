@@ -157,3 +157,137 @@ proc pins_in_islands {block islands upper_names} {
     }
     return $pins
 }
+
+# the gap inside each M6 strap pair: stacks that landed in its 96 nm broke the wide-metal spacing of both straps, 54
+# of r17's violations
+proc block_strap_gaps {block} {
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set widest_gap [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+    set gaps 0
+    set straps [lsort -integer -index 1 $straps]
+    for {set k 1} {$k < [llength $straps]} {incr k} {
+        lassign [lindex $straps [expr {$k - 1}]] lx0 ly0 lx1 ly1
+        lassign [lindex $straps $k] ux0 uy0 ux1 uy1
+        set gap [expr {$uy0 - $ly1}]
+        if {$gap > 0 && $gap < $widest_gap && $lx0 < $ux1 && $ux0 < $lx1} {
+            odb::dbObstruction_create $block $m6 [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0
+            incr gaps
+        }
+    }
+    return $gaps
+}
+
+# access points of the other pins inside the islands kept free: each one's track on the layer above its pin is
+# blocked for 100 nm each way, and stops 45 nm short of a clock pin's access point on the same track (pad and spacing);
+# returns the count of blocked points and of pins without any
+proc track_key {layer x y} {
+    set above [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    if {[$above getDirection] eq "HORIZONTAL"} {
+        return [list [$layer getName],$y $x]
+    }
+    return [list [$layer getName],$x $y]
+}
+proc reserve_access_points {block islands upper upper_names} {
+    set clock_points {}
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] lx ly
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [$point getPoint] px py
+                lassign [track_key [$point getLayer] [expr {$lx + $px}] [expr {$ly + $py}]] key along
+                dict lappend clock_points $key $along
+            }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.1 * $dbu)}]
+    set half [expr {round(0.009 * $dbu)}]
+    set short [expr {round(0.045 * $dbu)}]
+    set reserved 0
+    set without_point 0
+    foreach entry [pins_in_islands $block $islands $upper_names] {
+        set iterm [lindex $entry 0]
+        lassign [[$iterm getInst] getLocation] lx ly
+        set points [$iterm getPrefAccessPoints]
+        if {![llength $points]} {
+            incr without_point
+        }
+        foreach point $points {
+            lassign [$point getPoint] px py
+            set x [expr {$lx + $px}]
+            set y [expr {$ly + $py}]
+            set layer [$point getLayer]
+            set above [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+            lassign [track_key $layer $x $y] key position
+            set low [expr {-$reach}]
+            set high $reach
+            if {[dict exists $clock_points $key]} {
+                foreach clock_position [dict get $clock_points $key] {
+                    set along [expr {$clock_position - $position}]
+                    if {abs($along) > $reach + $short} {
+                        continue
+                    }
+                    if {$along > 0} {
+                        set high [expr {min($high, $along - $short)}]
+                    } else {
+                        set low [expr {max($low, $along + $short)}]
+                    }
+                }
+            }
+            if {$high <= $low} {
+                continue
+            }
+            if {[$above getDirection] eq "HORIZONTAL"} {
+                odb::dbObstruction_create $block $above [expr {$x + $low}] [expr {$y - $half}] [expr {$x + $high}] \
+                    [expr {$y + $half}]
+            } else {
+                odb::dbObstruction_create $block $above [expr {$x - $half}] [expr {$y + $low}] [expr {$x + $half}] \
+                    [expr {$y + $high}]
+            }
+            incr reserved
+        }
+    }
+    return [list $reserved $without_point]
+}
+
+# access points of earlier sessions dropped, as in the route stage's input: with them the router's write-back stopped
+# (DRT-0300) after a clean route
+proc drop_access_points {block} {
+    set pin_access {}
+    foreach inst [$block getInsts] {
+        set index [$inst getPinAccessIdx]
+        dict set pin_access [[$inst getMaster] getName],$index [list [$inst getMaster] $index]
+        $inst setPinAccessIdx 0
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach entry [dict values $pin_access] {
+        lassign $entry master index
+        $master clearPinAccess $index
+    }
+}
+
+proc net_name_set {nets} {
+    set names {}
+    foreach net $nets {
+        dict set names [$net getName] 1
+    }
+    return $names
+}
+
+proc clear_obstructions {block} {
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+}

@@ -2,11 +2,8 @@
 # moved out of the rows under the M6 strap pairs, then pin access and global routes for the new places
 source flow/trial_setup.tcl
 read_sdc constraints/flow.sdc
-set upper [upper_clock_nets $block]
-set upper_names {}
 set clock_cells {}
 foreach net $upper {
-    dict set upper_names [$net getName] 1
     foreach iterm [$net getITerms] {
         dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
     }

@@ -14,3 +14,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 source flow/wire_move.tcl
 source flow/islands.tcl
+source flow/eco_procs.tcl
+set upper [upper_clock_nets $block]
+set upper_names [net_name_set $upper]

@@ -62,10 +62,12 @@ $(eval $(call backend_stage,final,$(BACKEND_DIR)/fill.odb,$(BACKEND_DIR)/fill.ke
 # islands round their cells, then moved among the other nets' wires; each ends with the clock-layer check
 ISLANDS_DB ?= $(BACKEND_DIR)/eco_vt.odb
 ISLANDS_DIR ?= build/trials/clock_islands
-islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) STAGE_THREADS=$(ROUTE_THREADS) \
+islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=$(ISLANDS_CLOCK) \
+    STAGE_THREADS=$(ROUTE_THREADS) \
     taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
-.PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals
+.PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
+	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -93,6 +95,29 @@ clock-islands-signals:
 	cat $(ISLANDS_DIR)/islands_signals.txt
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/routed.odb $(ISLANDS_DIR)/routed
 
+# run r19: the island pass with the gaps inside the M6 strap pairs blocked, in its own folder from r17's moved
+# placement, then the signal nets; clock-islands-repair then routes that database once more with every wire regular,
+# and clock-islands-r19-repair mends the island wires before the signal nets instead; the clock-layer check after each
+# pass fails while pieces are left, so make goes on past it
+clock-islands-r19: ISLANDS_DIR = build/trials/islands_r19
+clock-islands-r19:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_first/placed.odb $(ISLANDS_DIR)/placed.odb
+	$(MAKE) -k --no-print-directory clock-islands-pass clock-islands-signals ISLANDS_DIR=$(ISLANDS_DIR)
+clock-islands-repair:
+	$(call islands_session,islands_repair)
+	cat $(ISLANDS_DIR)/islands_repair.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/repaired.odb $(ISLANDS_DIR)/repaired
+clock-islands-r19-repair: ISLANDS_DIR = build/trials/islands_r19_repair
+clock-islands-r19-repair:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_r19/islands.odb $(ISLANDS_DIR)/islands.odb
+	$(MAKE) -k --no-print-directory clock-islands-clock-repair clock-islands-signals ISLANDS_DIR=$(ISLANDS_DIR) \
+	    ISLANDS_CLOCK=islands_repaired
+clock-islands-clock-repair:
+	$(call islands_session,islands_clock_repair)
+	cat $(ISLANDS_DIR)/islands_clock_repair.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_repaired.odb $(ISLANDS_DIR)/islands_repaired
 
 # layout picture of the final database
 picture: $(BACKEND_DIR)/final.png
