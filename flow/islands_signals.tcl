@@ -13,6 +13,13 @@ set source_block [read_block $out_dir/$clock_wires.odb]
 set boxes [wires_to_special $upper $source_block]
 puts "clock nets [llength $upper] as fixed special wiring, $boxes boxes"
 
+# with ISLANDS_CORNERS=1 the special boxes below M6 grow by the corner spacing of their layer (M2 and M3 20 nm, M4 and
+# M5 40 nm), since the router checks no corner against special wiring
+if {[info exists ::env(ISLANDS_CORNERS)] && $::env(ISLANDS_CORNERS) eq "1"} {
+    set grown [grow_special_boxes $upper [dict create M2 20 M3 20 M4 40 M5 40]]
+    puts "$grown boxes grown by the corner spacing"
+}
+
 drop_access_points $block
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7

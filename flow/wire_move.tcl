@@ -247,3 +247,43 @@ proc read_block {path} {
     odb::read_db $source_db $path
     return [[$source_db getChip] getBlock]
 }
+
+# the router never checks corner spacing against special wiring, so while the clock wires are held as such each of
+# their boxes below M6 gets a copy grown by the layer's corner spacing, removed again with the wires (runs/r19.rst)
+proc grow_special_boxes {nets growth_by_layer} {
+    set grown 0
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            set shapes {}
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] x y
+                foreach via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] eq "ROUTING"} {
+                        lappend shapes [list [$layer getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+                    }
+                }
+            }
+            foreach shape $shapes {
+                lassign $shape layer_name x0 y0 x1 y1
+                if {![dict exists $growth_by_layer $layer_name]} {
+                    continue
+                }
+                set growth [dict get $growth_by_layer $layer_name]
+                odb::dbSBox_create $swire [$::tech findLayer $layer_name] [expr {$x0 - $growth}] [expr {$y0 - $growth}] \
+                    [expr {$x1 + $growth}] [expr {$y1 + $growth}] NONE
+                incr grown
+            }
+        }
+    }
+    return $grown
+}

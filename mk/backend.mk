@@ -63,11 +63,11 @@ $(eval $(call backend_stage,final,$(BACKEND_DIR)/fill.odb,$(BACKEND_DIR)/fill.ke
 ISLANDS_DB ?= $(BACKEND_DIR)/eco_vt.odb
 ISLANDS_DIR ?= build/trials/clock_islands
 islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=$(ISLANDS_CLOCK) \
-    STAGE_THREADS=$(ROUTE_THREADS) \
+    ISLANDS_CORNERS=$(ISLANDS_CORNERS) STAGE_THREADS=$(ROUTE_THREADS) \
     taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
 .PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
-	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair
+	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -97,8 +97,9 @@ clock-islands-signals:
 
 # run r19: the island pass with the gaps inside the M6 strap pairs blocked, in its own folder from r17's moved
 # placement, then the signal nets; clock-islands-repair then routes that database once more with every wire regular,
-# and clock-islands-r19-repair mends the island wires before the signal nets instead; the clock-layer check after each
-# pass fails while pieces are left, so make goes on past it
+# and clock-islands-r19-repair mends the island wires before the signal nets instead; clock-islands-r19-corners routes
+# the signal nets round those mended wires grown by the corner spacing; the clock-layer check after each pass fails
+# while pieces are left, so make goes on past it
 clock-islands-r19: ISLANDS_DIR = build/trials/islands_r19
 clock-islands-r19:
 	@mkdir -p $(ISLANDS_DIR)
@@ -114,6 +115,12 @@ clock-islands-r19-repair:
 	cp build/trials/islands_r19/islands.odb $(ISLANDS_DIR)/islands.odb
 	$(MAKE) -k --no-print-directory clock-islands-clock-repair clock-islands-signals ISLANDS_DIR=$(ISLANDS_DIR) \
 	    ISLANDS_CLOCK=islands_repaired
+clock-islands-r19-corners: ISLANDS_DIR = build/trials/islands_r19_corners
+clock-islands-r19-corners:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_r19_repair/islands_repaired.odb $(ISLANDS_DIR)/islands_repaired.odb
+	$(MAKE) --no-print-directory clock-islands-signals ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=islands_repaired \
+	    ISLANDS_CORNERS=1
 clock-islands-clock-repair:
 	$(call islands_session,islands_clock_repair)
 	cat $(ISLANDS_DIR)/islands_clock_repair.txt
