@@ -317,9 +317,14 @@ error.
        (``make clock-islands``, ``runs/r16.rst``). In r17, on the route stage's global routes, 225 clock cells
        moved out of the rows under the strap pairs, the island pass kept the other pins' access points free and
        left 29 pieces, and the signal nets then routed round those wires with no violation and every pin accessed
-       (``make clock-islands-first``, ``make clock-islands-signals``, ``runs/r17.rst``). 71 violations between the
-       clock wires and the supply or other pins remain, and the steps are not yet in the flow, which needs the
-       tree stage onwards again (about five hours); r18 rebuilt the flow as it stands.
+       (``make clock-islands-first``, ``make clock-islands-signals``, ``runs/r17.rst``), but 71 violations between
+       the clock wires and the supply or other pins remained. In r19 the gaps of the strap pairs were blocked and the
+       island wires mended without the islands' blockages before the signal nets (``make clock-islands-r19-repair``):
+       76 pieces and no router violation, but sign-off's routing check found 116 corner-spacing violations between
+       clock and signal wires, which the router does not check against special wiring. With those wires grown by
+       the corner spacing while they are held, the routing and deck checks leave 2 shorts on M2 (``runs/r19.rst``).
+       The steps are not yet in the flow, which needs the tree stage onwards again (about five hours), and r18
+       rebuilt the flow as it stands.
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.

@@ -76,3 +76,9 @@ r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.6,0,,0,,trial A: global_placemen
 r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.7,0,,0,,trial B: -timing_driven_net_reweight_overflow {40 20}: 1111 s; repair from -115.0 ps; global route WNS -25.0 ps TNS -3410 ps (runs/r20.rst)
 r20,cf084e0,place,384,,22346,,,238.95x159.30,,1.1,0,,0,,trial C: -timing_driven_net_reweight_overflow {30}: 1006 s; repair from -191.8 ps; global route WNS -65.4 ps TNS -26140 ps (runs/r20.rst)
 r20,cf084e0,place,384,,22346,,,238.95x159.30,,-478,,,,,trial D: global placement without -timing_driven: 53 s; repair at placement from -899.3 ps after 27589 buffers; stopped at -478 ps after 660 iterations (runs/r20.rst)
+r19,d5b1c63,clock islands pass,384,,22346,2385,,238.95x159.30,,,,,,582,make clock-islands-r19 on r17's moved placement (12 threads) with the gap of each M6 strap pair blocked: 30 pieces below M6; 43 real violations (26 supply; 16 other pins; 1 between clock nets) against r17's 71; the rest against the islands (runs/r19.rst)
+r19,d5b1c63,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,signal nets round the fixed island wires: none after 8 iterations; 30 pieces below M6 (runs/r19.rst)
+r19,d5b1c63,clock islands repair,384,,22346,2385,,238.95x159.30,,,,,,764,make clock-islands-repair: the routed database again with every wire regular: DRT-1231 at u_dispatch.queue_slot[1514]_reg/SE; after the retry 1048 then 764 violations then DRT-1231 at two more pins; stopped (runs/r19.rst)
+r19,d5b1c63,clock islands clock repair,384,,22346,2385,,238.95x159.30,,,,,,0,make clock-islands-r19-repair: the island wires mended without the islands' blockages before any signal net: 47 violations then none after 6 passes; 76 pieces below M6 (runs/r19.rst)
+r19,d5b1c63,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,signal nets round the mended wires: none after 7 iterations; 76 pieces; sign-off --only routing drc lvs on the filled database: LVS passes; 116 corner-spacing violations (M2 7; M3 105; M4 4) between clock and signal wires; deck M2.S.6 3 and M3.S.6 22 on 85 of 425 windows (runs/r19.rst)
+r19,12eb31b,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,4,make clock-islands-r19-corners: signal nets round the mended wires with each special box below M6 grown by its corner spacing: 4 violations left after 64 iterations; 76 pieces; sign-off --only routing drc lvs: deck passes on its 85 windows; no corner-spacing violation; 2 shorts on M2 (_071912_ and clock_end_40_net; _089901_ and clock_tap_20_net) (runs/r19.rst)

@@ -50,7 +50,7 @@ cb3f83f, and its sign-off and own checks gave their figures in the r15 column ag
 | data transition | 70 ps | none over in any mode and corner; met | 20 pins over at SS, 4 at TT and FF, worst 98.1 ps | sign-off of r15 |
 | clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r15 |
 | clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 44.6 ps at SS at `u_link_ingress.entry_tag[94]_reg/CLK`; met | none over, 44.6 ps | `scripts/clock_slew` on r15's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met (trial r17, commit 58ef4f7: 29 in a routed database with the clock cells out of the strap rows and the clock nets routed first in islands, 71 violations left, not through the ECO round or sign-off) | 1,522 | `scripts/clock_layers` on r15's final database; `make clock-islands-first` and `make clock-islands-signals` for r17 |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met (trial r19, commit d5b1c63: 76 in a routed database with no router violation, after the island wires were mended before the signal nets; sign-off's routing check finds 116 corner-spacing violations between clock and signal wires there, and 2 shorts on M2 once the clock wires are grown by the corner spacing while the signal nets are routed; not through the ECO round) | 1,522 | `scripts/clock_layers` on r15's final database; `make clock-islands-r19` and `make clock-islands-r19-repair` for r19 |
 | layout rules | no deck violation | pass; LVS passes | pass | sign-off of r15 |
 | static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 1.66 % VDD, 1.52 % VSS | sign-off of r15 |
 | power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r15 |
@@ -83,9 +83,13 @@ Open, in `signoff/pending`:
 - 1,522 wire pieces below M6 on the clock nets above the leaves, most on the tap nets, where the router joins
   leaf drivers' pins a few rows apart on M3. Trial r17 moved the clock cells out of the rows under the M6 strap
   pairs, routed these nets first in islands round their cells with the other pins' access points kept free, and
-  then routed the signal nets round them with no violation: 29 pieces are left, and 71 violations between the clock
-  wires and the supply or other pins (`runs/r16.rst`, `runs/r17.rst`). The steps are not in the flow yet, since they
-  need the flow from the tree stage and the ECO round again.
+  then routed the signal nets round them: 29 pieces were left, with 71 violations between the clock wires and the
+  supply or other pins. Trial r19 mended those wires before the signal nets and left 76 pieces in a database with
+  no router violation, but signal wires then stand too close to the corners of the clock wires, which the router
+  does not check while it holds those wires as special wiring (116 corner-spacing violations in sign-off's routing
+  check). With the clock wires grown by the corner spacing while they are held, the corner violations go and 2
+  shorts on M2 are left (`runs/r16.rst`, `runs/r17.rst`, `runs/r19.rst`). The steps are not in the flow yet, since
+  they need the flow from the tree stage and the ECO round again.
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
@@ -120,6 +124,7 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make views-check` | loads the views together in fresh sessions and fails on an unlinked cell, an unannotated net, an unconstrained endpoint or an SDC object that matches nothing (outside CI); `make views-check-cases` runs it against its bad inputs |
 | `make clock-islands` | trial on the routed database: the clock nets above the leaf drivers routed alone in islands round their cells, then the clock-layer check (`runs/r16.rst`); `make clock-islands-move` then moves those wires among the other nets' wires |
 | `make clock-islands-first` | trial on the route stage's global routes: the clock cells moved out of the rows under the M6 strap pairs, then the island pass (`make clock-islands-pass` alone) with the other pins' access points kept free, then the clock-layer check (`runs/r17.rst`); `make clock-islands-signals` then routes the signal nets round those wires |
+| `make clock-islands-r19` | the island pass with the gaps of the M6 strap pairs blocked, on r17's moved placement, then the signal nets (`runs/r19.rst`); `make clock-islands-r19-repair` mends the island wires without the islands' blockages before the signal nets, `make clock-islands-r19-corners` routes the signal nets round the mended wires grown by the corner spacing, and `make clock-islands-repair` routes r19's database again with every wire regular |
 | `make clock-layer-report` | the clock-layer report of the final database: wire per layer of every clock net above the leaf drivers, every piece below M6 with its reason, and a verdict |
 | `make clock-arrival` | insertion delay and port register arrivals of `func` and `func_fresh` at SS and FF, one corner a session |
 | `make picture` | the layout picture of the final database |
