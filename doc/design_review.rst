@@ -369,10 +369,11 @@ error.
      - moderate
      - Stop CI's flow after global placement and run the function checks beside it.
      - a timed CI run in a clean clone
-     - partly. A clean clone of commit f97f3c0 passed in 1,452 s (24 minutes) at eight threads: the function lane,
-       now on the cores that the flow leaves free, took 10 minutes, and the flow lane 22 minutes to global
+     - partly. A clean clone of commit e9b9113 passed in 1,364 s (23 minutes) at eight threads: the function lane,
+       now on the cores that the flow leaves free, took 10 minutes, and the flow lane 21 minutes to global
        placement, then 2 minutes for the checks of the placed database, which run side by side with the early
-       sign-off run's twelve sessions at once (commit 478aeea: 1,586 s, commit 903630d: 31 minutes). Global
+       sign-off run's twelve sessions at once (commit f97f3c0: 1,452 s, commit 478aeea: 1,586 s, commit 903630d:
+       31 minutes). Global
        placement's resizer sets the time, and more threads do not shorten it (``runs/r18.rst``). Its timing-driven
        iterations each rebuffer every driver on one thread, and the first such pass takes about 12 minutes wherever
        it comes. Without them the stage takes 53 s, but the placement stage's repair starts at -899 ps against

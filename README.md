@@ -58,7 +58,7 @@ cb3f83f, and its sign-off and own checks gave their figures in the r15 column ag
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r15 |
 | scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r15's final database |
 | size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r15 |
-| CI time | about 20 minutes | 1,452 s (24 minutes) in a clean clone at eight threads (commit f97f3c0); not met | | see below |
+| CI time | about 20 minutes | 1,364 s (23 minutes) in a clean clone at eight threads (commit e9b9113); not met | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -93,8 +93,8 @@ Open, in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes about 24 minutes against 20, most of them in synthesis and timing-driven global placement (1,317 s of a
-  clean clone's 1,452 s). A placement without the timing-driven iterations takes under a minute but starts the
+- CI takes about 23 minutes against 20, most of them in synthesis and timing-driven global placement (1,234 s of a
+  clean clone's 1,364 s). A placement without the timing-driven iterations takes under a minute but starts the
   placement stage's repair 734 ps further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
@@ -136,9 +136,9 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
 `THREADS=8`. The function checks run beside the flow, which stops after global placement, on the cores that the flow
 leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its
-twelve sessions at once. A clean clone of commit f97f3c0 with an empty HOME passed in 1,452 s (24 minutes) against an
-aim of 20, with nothing else running on the machine: the function lane took 597 s, and the flow lane 1,317 s to
-global placement, then 131 s for its checks (commit 478aeea: 1,345 s and 238 s). Global placement alone takes about
+twelve sessions at once. A clean clone of commit e9b9113 with an empty HOME passed in 1,364 s (23 minutes) against an
+aim of 20, with nothing else running on the machine: the function lane took 594 s, and the flow lane 1,234 s to
+global placement, then 126 s for its checks (commit f97f3c0: 1,452 s, with 1,317 s and 131 s). Global placement alone takes about
 17 minutes, most of them in one pass of the resizer that rebuffers every driver on one thread: the stage gave the same
 database at nine threads as at eight and was no faster (`runs/r18.rst`). Run r20 (`runs/r20.rst`) moved and dropped
 its timing-driven iterations: every schedule that keeps one took 1,006 to 1,111 s, and the placement without them
