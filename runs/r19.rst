@@ -133,6 +133,10 @@ its own. The ECO round's full route must then hold the clock wires in the same w
 stacks beside a strap pair or another cell's pin that leave their island to reach M6, so the move at the tree stage
 needs a wider clearance from the straps and from neighbouring pins before the count can reach zero.
 
+``make unit-picture`` on the last routed database (``BACKEND_DIR=build/trials/islands_r19_corners STAGE=routed``)
+gives a picture identical byte for byte to ``runs/r17_routed_units.png``, since r19 keeps r17's placement and the
+picture shows cells and clock structure, not wires; it is not committed twice.
+
 What was not run
 ----------------
 
