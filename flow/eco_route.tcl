@@ -16,6 +16,10 @@ foreach key {hold_before_ps hold_misses_before cells_added nets_changed hold_rep
     dict set placed $key $value
 }
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
+set dbu [$block getDbUnitsPerMicron]
+# with CLOCK_ISLANDS=1 the clock nets above the leaf drivers keep their wires (flow/clock_hold.tcl)
+set hold_source $build_dir/$eco_input.odb
+source flow/clock_hold.tcl
 set rerouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -27,7 +31,6 @@ puts "wires of $rerouted nets removed"
 
 # the router can stop on a pin of an unchanged cell without an access point (DRT-1231): route_changed in
 # flow/eco_procs.tcl then removes the wires around that pin and routes again, at most three times
-set dbu [$block getDbUnitsPerMicron]
 set route_retries 0
 route_changed $build_dir/eco_drc.rpt
 
@@ -42,6 +45,9 @@ while {[check_antennas -report_file $build_dir/eco_antenna.rpt] > 0 && $antenna_
     repair_antennas
     detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
     incr antenna_rounds
+}
+if {$clock_islands} {
+    wires_back $upper $source_block
 }
 if {![design_is_routed -verbose]} {
     error "unrouted nets left after the ECO"

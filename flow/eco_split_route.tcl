@@ -32,6 +32,9 @@ read_db $build_dir/[expr {$round == 0 ? "eco_split_placed" : "eco_split_routed"}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
+# with CLOCK_ISLANDS=1 the clock nets above the leaf drivers keep their wires (flow/clock_hold.tcl)
+set hold_source $build_dir/[expr {$round == 0 ? "eco_split_placed" : "eco_split_routed"}].odb
+source flow/clock_hold.tcl
 set rerouted 0
 if {$round > 0} {
     foreach net_name [drc_marker_nets $drc_report] {
@@ -51,6 +54,9 @@ set route_retries 0
 file delete $drc_report
 route_changed $drc_report
 set markers [drc_markers $drc_report]
+if {$clock_islands} {
+    wires_back $upper $source_block
+}
 set channel [open $build_dir/eco_split_rounds.txt a]
 puts $channel "round $round markers $markers nets_routed $rerouted route_retries $route_retries"
 close $channel

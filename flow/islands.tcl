@@ -64,6 +64,40 @@ proc island_boxes {outlines margin moat} {
     return $islands
 }
 
+# the part of each cell's island round each of its pins on the nets, the pin's box grown by margin, and the ports'
+# islands whole: on M4 and M5 a stack needs no more, and an M6 wire of another clock net that crosses the island
+# then finds no room there to step down for a jog, as 25 of r21's first 43 pieces did (runs/r21.rst)
+proc pin_island_boxes {nets islands margin} {
+    set index 0
+    set seen {}
+    set boxes {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $seen $name]} {
+                dict set seen $name [lindex $islands $index]
+                incr index
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [lindex $islands $index]
+            incr index
+        }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lassign [dict get $seen [[$iterm getInst] getName]] ix0 iy0 ix1 iy1
+            set pin [$iterm getBBox]
+            set box [list [expr {max($ix0, [$pin xMin] - $margin)}] [expr {max($iy0, [$pin yMin] - $margin)}] \
+                [expr {min($ix1, [$pin xMax] + $margin)}] [expr {min($iy1, [$pin yMax] + $margin)}]]
+            if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+                lappend boxes $box
+            }
+        }
+    }
+    return $boxes
+}
+
 # blockages on the layers outside the islands, in bands between island edges
 proc block_outside {block islands layer_names} {
     set die [$block getDieArea]
@@ -290,4 +324,45 @@ proc clear_obstructions {block} {
     foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
+}
+
+# the clock nets above the leaf drivers, as the route stage marks them with the clock_trunk rule, for sessions that
+# read no Liberty
+proc trunk_rule_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} {
+        error "no net carries the clock_trunk rule"
+    }
+    return $nets
+}
+
+# the clock nets above the leaf drivers held as fixed special wiring, copied from the same nets of source_block, while
+# the signal nets are routed; with corners 1 their boxes below M6 grow by the corner spacing of their layer (M2 and M3
+# 20 nm, M4 and M5 40 nm), since the router checks no corner against special wiring (runs/r19.rst), and with corners 2
+# a side of an M2 or M3 box keeps still where its growth would come within 20 nm of another net's pin in the islands,
+# since r19's two shorts were at pins whose only access met a grown box (runs/r21.rst); wires_back makes them regular
+# again
+proc hold_clock_wires {upper upper_names source_block corners} {
+    set boxes [wires_to_special $upper $source_block]
+    set grown 0
+    set kept_sides 0
+    if {$corners in {1 2}} {
+        set keep_free {}
+        if {$corners == 2} {
+            set islands [island_boxes [net_outlines $upper] [expr {round(0.3 * $::dbu)}] 40]
+            set pin_boxes [island_buckets [lmap entry [pins_in_islands $::block $islands $upper_names] {
+                set pin [[lindex $entry 0] getBBox]
+                list [expr {[$pin xMin] - 20}] [expr {[$pin yMin] - 20}] [expr {[$pin xMax] + 20}] [expr {[$pin yMax] + 20}]
+            }] 5000]
+            set keep_free [dict create M2 $pin_boxes M3 $pin_boxes]
+        }
+        lassign [grow_special_boxes $upper [dict create M2 20 M3 20 M4 40 M5 40] $keep_free] grown kept_sides
+    }
+    return [list $boxes $grown $kept_sides]
 }

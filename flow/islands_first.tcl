@@ -37,7 +37,13 @@ foreach span [lsort -integer -index 0 -unique $spans] {
 
 # rows whose cells have no M6 landing inside their island: the island (the outline grown by the check's 0.3 um)
 # must reach 0.2 um past the pair, enough for the wide-metal spacing of 72 nm and a landing pad
+# with ISLANDS_STRAP_CLEAR (um), a row is barred wherever a cell in it would come nearer a pair than that, so that
+# every M6 track over the cell is free to land on (runs/r21.rst)
 set reach [expr {round((0.3 - 0.2) * $dbu)}]
+set strap_clear -1
+if {[info exists ::env(ISLANDS_STRAP_CLEAR)] && $::env(ISLANDS_STRAP_CLEAR) ne ""} {
+    set strap_clear [expr {round($::env(ISLANDS_STRAP_CLEAR) * $dbu)}]
+}
 set segments {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -48,7 +54,11 @@ set barred_levels 0
 foreach y [lsort -integer [dict keys $segments]] {
     set barred 0
     foreach pair $pairs {
-        if {$y > [lindex $pair 0] + $reach && $y + $row_height < [lindex $pair 1] - $reach} {
+        lassign $pair p0 p1
+        if {$strap_clear < 0 && $y > $p0 + $reach && $y + $row_height < $p1 - $reach} {
+            set barred 1
+        }
+        if {$strap_clear >= 0 && $y < $p1 + $strap_clear && $y + $row_height > $p0 - $strap_clear} {
             set barred 1
         }
     }
@@ -86,66 +96,156 @@ proc free_at {box} {
     }
     return 1
 }
+# with ISLANDS_CELL_GAP (um), each clock cell keeps that gap from every other, so that no two islands meet and none
+# needs a cut between cells; every clock cell is then checked, kept where it stands if it can be, and otherwise
+# moved to the nearest free place (runs/r21.rst)
+set cell_gap 0
+if {[info exists ::env(ISLANDS_CELL_GAP)] && $::env(ISLANDS_CELL_GAP) ne ""} {
+    set cell_gap [expr {round($::env(ISLANDS_CELL_GAP) * $dbu)}]
+}
+# with ISLANDS_PADDING (sites), the other cells keep that many sites clear either side of a clock cell, away from its
+# stacks, and a clock cell's place leaves that room to fixed cells and row ends too (runs/r21.rst)
+set padding 0
+if {[info exists ::env(ISLANDS_PADDING)] && $::env(ISLANDS_PADDING) ne ""} {
+    set padding $::env(ISLANDS_PADDING)
+}
+set pad_width [expr {$padding * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+proc padded_box {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $::pad_width}] $y0 [expr {$x1 + $::pad_width}] $y1]
+}
+proc grown_box {box by} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
+}
 foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [dict exists $clock_cells [$inst getName]]} {
+    set clock_cell [dict exists $clock_cells [$inst getName]]
+    if {($cell_gap == 0 && ([$inst isFixed] || $clock_cell)) || ($cell_gap > 0 && [$inst isFixed] && !$clock_cell)} {
         set box [$inst getBBox]
         add_obstacle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+# a soft blockage keeps only the global placer out, so with the gap a clock cell may stand in one, as the tree put
+# fourteen end buffers in the channels beside the macros
 foreach blockage [$block getBlockages] {
+    if {$cell_gap > 0 && [$blockage isSoft]} {
+        continue
+    }
     set box [$blockage getBBox]
     add_obstacle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# clock cells in barred rows go to the nearest free place in a row that is not barred
-set moved 0
-set unmoved {}
-set displacement 0
-dict for {name inst} $clock_cells {
-    set box [$inst getBBox]
-    set here [lsearch -integer -index 0 $levels [$box yMin]]
-    if {$here < 0 || ![lindex $levels $here 1]} {
-        continue
-    }
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
+# a free place in a row that is not barred: the first by row step and then by shift (r17), or with nearest set the
+# one of least displacement
+proc find_place {box here nearest max_steps max_shift} {
+    lassign $box bx0 by0 bx1 by1
+    set width [expr {$bx1 - $bx0}]
+    set height [expr {$by1 - $by0}]
     set place {}
-    for {set step 1} {$step <= 12 && $place eq ""} {incr step} {
-        foreach index [list [expr {$here - $step}] [expr {$here + $step}]] {
-            if {$index < 0 || $index >= [llength $levels] || [lindex $levels $index 1] || $place ne ""} {
+    set best {}
+    for {set step [expr {$nearest ? 0 : 1}]} {$step <= $max_steps} {incr step} {
+        if {$place ne "" && (!$nearest || $step * $::row_height > $best)} {
+            break
+        }
+        foreach index [lsort -unique [list [expr {$here - $step}] [expr {$here + $step}]]] {
+            if {$index < 0 || $index >= [llength $::levels] || [lindex $::levels $index 1]} {
                 continue
             }
-            lassign [lindex $levels $index] y barred row_segments
-            for {set shift 0} {$shift <= 40 && $place eq ""} {incr shift} {
+            lassign [lindex $::levels $index] y barred row_segments
+            for {set shift 0} {$shift <= $max_shift} {incr shift} {
+                if {$place ne "" && !$nearest} {
+                    break
+                }
                 foreach segment $row_segments {
                     lassign $segment rx0 rx1 orient site
-                    set x0 [expr {$rx0 + (([$box xMin] - $rx0) / $site) * $site}]
+                    set x0 [expr {$rx0 + (($bx0 - $rx0) / $site) * $site}]
                     foreach x [list [expr {$x0 - $shift * $site}] [expr {$x0 + $shift * $site}]] {
-                        if {$x >= $rx0 && $x + $width <= $rx1 && $place eq "" &&
-                                [free_at [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]} {
+                        if {$x - $::pad_width < $rx0 || $x + $width + $::pad_width > $rx1 || ($place ne "" && !$nearest)} {
+                            continue
+                        }
+                        set moved_by [expr {abs($x - $bx0) + abs($y - $by0)}]
+                        if {$place ne "" && $moved_by >= $best} {
+                            continue
+                        }
+                        if {[free_at [padded_box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]]} {
                             set place [list $x $y $orient]
+                            set best $moved_by
                         }
                     }
                 }
             }
         }
     }
+    return $place
+}
+
+# clock cells in barred rows, or with the gap too near another clock cell, go to a free place in a row that is not
+# barred
+set moved 0
+set unmoved {}
+set displacement 0
+set total_displacement 0
+# with the gap, the drivers of the clock nets above the leaves keep their places first and the leaf drivers round
+# them come after, since r21's first move left fourteen end buffers without a place among their own loads
+set move_order [dict keys $clock_cells]
+if {$cell_gap > 0} {
+    set drivers {}
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set move_order [concat [dict keys $drivers] [lmap name $move_order {
+        if {[dict exists $drivers $name]} continue
+        set name
+    }]]
+}
+foreach name $move_order {
+    set inst [dict get $clock_cells $name]
+    set box [$inst getBBox]
+    set here [lsearch -integer -index 0 $levels [$box yMin]]
+    set current [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set stays [expr {$here < 0 || ![lindex $levels $here 1]}]
+    if {$cell_gap > 0 && $here >= 0 && $stays} {
+        set stays [free_at [padded_box $current]]
+    }
+    if {$stays} {
+        if {$cell_gap > 0} {
+            add_obstacle [grown_box $current $cell_gap]
+        }
+        continue
+    }
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$cell_gap > 0} {
+        set place [find_place $current $here 1 30 200]
+    } else {
+        set place [find_place $current $here 0 12 40]
+    }
     if {$place eq ""} {
         lappend unmoved $name
+        if {$cell_gap > 0} {
+            add_obstacle [grown_box $current $cell_gap]
+        }
         continue
     }
     lassign $place x y orient
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
-    set displacement [expr {max($displacement, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+    set moved_by [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set displacement [expr {max($displacement, $moved_by)}]
+    incr total_displacement $moved_by
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus $status
-    add_obstacle [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    add_obstacle [grown_box [list $x $y [expr {$x + $width}] [expr {$y + $height}]] $cell_gap]
     incr moved
 }
 puts $report "clock_cells [dict size $clock_cells] moved $moved unmoved [llength $unmoved]"
 puts $report "largest_move_um [format %.3f [expr {double($displacement) / $dbu}]]"
+puts $report "total_move_um [format %.3f [expr {double($total_displacement) / $dbu}]]"
 foreach name [lrange $unmoved 0 19] {
     puts $report "unmoved $name"
 }
@@ -155,10 +255,16 @@ set statuses {}
 dict for {name inst} $clock_cells {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus FIRM
+    if {$padding > 0} {
+        dpl::set_padding_inst $inst $padding $padding
+    }
 }
 detailed_placement
 dict for {name inst} $clock_cells {
     $inst setPlacementStatus [dict get $statuses $name]
+    if {$padding > 0} {
+        dpl::set_padding_inst $inst 0 0
+    }
 }
 check_placement -verbose
 

@@ -16,7 +16,15 @@ foreach net [$block getNets] {
 }
 set islands [island_boxes [net_outlines $upper] [expr {round(0.3 * $dbu)}] 40]
 puts $report "islands [llength $islands]"
-puts $report "blockages_per_layer [block_outside $block $islands {M2 M3 M4 M5}]"
+# with ISLANDS_PIN_ISLANDS=1, M4 and M5 are open only round each clock pin, 0.2 um either way (runs/r21.rst)
+if {[info exists ::env(ISLANDS_PIN_ISLANDS)] && $::env(ISLANDS_PIN_ISLANDS) eq "1"} {
+    puts $report "blockages_per_layer_m2_m3 [block_outside $block $islands {M2 M3}]"
+    set pin_islands [pin_island_boxes $upper $islands [expr {round(0.2 * $dbu)}]]
+    puts $report "pin_islands [llength $pin_islands]"
+    puts $report "blockages_per_layer_m4_m5 [block_outside $block $pin_islands {M4 M5}]"
+} else {
+    puts $report "blockages_per_layer [block_outside $block $islands {M2 M3 M4 M5}]"
+}
 
 puts $report "strap_pair_gaps [block_strap_gaps $block]"
 lassign [reserve_access_points $block $islands $upper $upper_names] reserved without_point

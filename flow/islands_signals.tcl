@@ -10,15 +10,14 @@ source flow/trial_setup.tcl
 read_sdc constraints/flow.sdc
 set source_block [read_block $out_dir/$clock_wires.odb]
 
-set boxes [wires_to_special $upper $source_block]
-puts "clock nets [llength $upper] as fixed special wiring, $boxes boxes"
-
-# with ISLANDS_CORNERS=1 the special boxes below M6 grow by the corner spacing of their layer (M2 and M3 20 nm, M4 and
-# M5 40 nm), since the router checks no corner against special wiring
-if {[info exists ::env(ISLANDS_CORNERS)] && $::env(ISLANDS_CORNERS) eq "1"} {
-    set grown [grow_special_boxes $upper [dict create M2 20 M3 20 M4 40 M5 40]]
-    puts "$grown boxes grown by the corner spacing"
+# with ISLANDS_CORNERS=1 or 2 the held wires grow by the corner spacing (hold_clock_wires in flow/islands.tcl)
+set corners 0
+if {[info exists ::env(ISLANDS_CORNERS)] && $::env(ISLANDS_CORNERS) ne ""} {
+    set corners $::env(ISLANDS_CORNERS)
 }
+lassign [hold_clock_wires $upper $upper_names $source_block $corners] boxes grown kept_sides
+puts "clock nets [llength $upper] as fixed special wiring, $boxes boxes"
+puts "$grown boxes grown by the corner spacing, $kept_sides sides kept still beside other pins"
 
 drop_access_points $block
 

@@ -249,9 +249,12 @@ proc read_block {path} {
 }
 
 # the router never checks corner spacing against special wiring, so while the clock wires are held as such each of
-# their boxes below M6 gets a copy grown by the layer's corner spacing, removed again with the wires (runs/r19.rst)
-proc grow_special_boxes {nets growth_by_layer} {
+# their boxes below M6 gets a copy grown by the layer's corner spacing, removed again with the wires (runs/r19.rst);
+# a side whose growth would reach a box of keep_free (by layer, in buckets of keep_bucket) stays as it is, so that
+# another net's pin keeps its access (runs/r21.rst)
+proc grow_special_boxes {nets growth_by_layer {keep_free {}} {keep_bucket 5000}} {
     set grown 0
+    set kept_sides 0
     foreach net $nets {
         foreach swire [$net getSWires] {
             set shapes {}
@@ -279,11 +282,39 @@ proc grow_special_boxes {nets growth_by_layer} {
                     continue
                 }
                 set growth [dict get $growth_by_layer $layer_name]
-                odb::dbSBox_create $swire [$::tech findLayer $layer_name] [expr {$x0 - $growth}] [expr {$y0 - $growth}] \
-                    [expr {$x1 + $growth}] [expr {$y1 + $growth}] NONE
+                set sides [list $growth $growth $growth $growth]
+                if {[dict exists $keep_free $layer_name]} {
+                    set bands [list [list [expr {$x0 - $growth}] $y0 $x0 $y1] [list $x0 [expr {$y0 - $growth}] $x1 $y0] \
+                        [list $x1 $y0 [expr {$x1 + $growth}] $y1] [list $x0 $y1 $x1 [expr {$y1 + $growth}]]]
+                    set buckets [dict get $keep_free $layer_name]
+                    for {set side 0} {$side < 4} {incr side} {
+                        lassign [lindex $bands $side] bx0 by0 bx1 by1
+                        set hit 0
+                        for {set kx [expr {$bx0 / $keep_bucket}]} {$kx <= $bx1 / $keep_bucket} {incr kx} {
+                            for {set ky [expr {$by0 / $keep_bucket}]} {$ky <= $by1 / $keep_bucket} {incr ky} {
+                                if {![dict exists $buckets $kx,$ky]} {
+                                    continue
+                                }
+                                foreach free [dict get $buckets $kx,$ky] {
+                                    lassign $free fx0 fy0 fx1 fy1
+                                    if {$bx0 < $fx1 && $bx1 > $fx0 && $by0 < $fy1 && $by1 > $fy0} {
+                                        set hit 1
+                                    }
+                                }
+                            }
+                        }
+                        if {$hit} {
+                            lset sides $side 0
+                            incr kept_sides
+                        }
+                    }
+                }
+                lassign $sides left bottom right top
+                odb::dbSBox_create $swire [$::tech findLayer $layer_name] [expr {$x0 - $left}] [expr {$y0 - $bottom}] \
+                    [expr {$x1 + $right}] [expr {$y1 + $top}] NONE
                 incr grown
             }
         }
     }
-    return $grown
+    return [list $grown $kept_sides]
 }

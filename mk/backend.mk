@@ -10,6 +10,7 @@ BACKEND_SETUP := flow/settings.tcl $(FLOW_SDC_FILES) build/grade/key
 BACKEND_SIGNOFF := signoff/calella.toml
 CHECK_DIR := build/checks
 OPENROAD_STAGE = set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) STAGE_THREADS=$(call stage_threads,$(1)) FILL_INPUT=$(FILL_INPUT) \
+    CLOCK_ISLANDS=$(CLOCK_ISLANDS) \
     taskset -c $(call stage_cpus,$(1)) openroad -no_init -threads $(call stage_threads,$(1)) -exit
 
 .PHONY: tree cts route eco eco_split eco_vt fill final picture unit-picture signoff script-cases corner-timing backend-force
@@ -34,7 +35,8 @@ endif
 define backend_stage
 $(BACKEND_DIR)/$(1).key: backend-force $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3); echo "threads $(call stage_threads,$(1))"; } > $$@.new
+	@{ sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3); echo "threads $(call stage_threads,$(1))"; \
+	    $(if $(CLOCK_ISLANDS),echo "clock_islands $(CLOCK_ISLANDS)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
@@ -43,14 +45,16 @@ endef
 $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/scan_order.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
+# with CLOCK_ISLANDS=1 the ECO round's routes hold the clock wires of the island pass (flow/clock_hold.tcl)
+CLOCK_HOLD := flow/clock_hold.tcl flow/islands.tcl flow/wire_move.tcl
 # the ECO round runs in sessions of one corner each: SS for transition and setup, FF for hold and global routes, then
 # FF again for the detailed route
 $(eval $(call backend_stage,eco_setup,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key flow/eco_load.tcl flow/eco_extract.tcl flow/eco_procs.tcl))
-$(eval $(call backend_stage,eco,$(BACKEND_DIR)/eco_setup.odb,$(BACKEND_DIR)/eco_setup.key flow/eco_load.tcl flow/eco_route.tcl flow/eco_procs.tcl))
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/eco_setup.odb,$(BACKEND_DIR)/eco_setup.key flow/eco_load.tcl flow/eco_route.tcl flow/eco_procs.tcl $(CLOCK_HOLD)))
 # then SS again, on the routed database and its own extraction: nets that no threshold swap brings under the
 # transition limit are split and routed among the unchanged wires; then the last setup and transition misses by
 # threshold swaps, which need no new wire, and FF for hold with those swaps
-$(eval $(call backend_stage,eco_split,$(BACKEND_DIR)/eco.odb,$(BACKEND_DIR)/eco.key flow/eco_vt_load.tcl flow/eco_procs.tcl flow/eco_split_route.tcl))
+$(eval $(call backend_stage,eco_split,$(BACKEND_DIR)/eco.odb,$(BACKEND_DIR)/eco.key flow/eco_vt_load.tcl flow/eco_procs.tcl flow/eco_split_route.tcl $(CLOCK_HOLD)))
 $(eval $(call backend_stage,eco_vt,$(BACKEND_DIR)/eco_split.odb,$(BACKEND_DIR)/eco_split.key flow/eco_vt_load.tcl flow/eco_vt_hold.tcl))
 # FILL_INPUT=route fills the routed database without the ECO round, for a sign-off pass that cannot wait for it
 FILL_INPUT ?= eco_vt
@@ -63,11 +67,11 @@ $(eval $(call backend_stage,final,$(BACKEND_DIR)/fill.odb,$(BACKEND_DIR)/fill.ke
 ISLANDS_DB ?= $(BACKEND_DIR)/eco_vt.odb
 ISLANDS_DIR ?= build/trials/clock_islands
 islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=$(ISLANDS_CLOCK) \
-    ISLANDS_CORNERS=$(ISLANDS_CORNERS) STAGE_THREADS=$(ROUTE_THREADS) \
-    taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
+    ISLANDS_CORNERS=$(ISLANDS_CORNERS) ISLANDS_STRAP_CLEAR=$(ISLANDS_STRAP_CLEAR) ISLANDS_CELL_GAP=$(ISLANDS_CELL_GAP) \
+    ISLANDS_PADDING=$(ISLANDS_PADDING) ISLANDS_PIN_ISLANDS=$(ISLANDS_PIN_ISLANDS) STAGE_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
 .PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
-	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners
+	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners clock-islands-r21
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -125,6 +129,21 @@ clock-islands-clock-repair:
 	$(call islands_session,islands_clock_repair)
 	cat $(ISLANDS_DIR)/islands_clock_repair.txt
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_repaired.odb $(ISLANDS_DIR)/islands_repaired
+
+# run r21: the clock cells moved on the route stage's global routes with 0.15 um kept from each M6 strap pair, 0.64 um
+# between any two of them (two islands and the moat) and two sites either side free of other cells, then the island
+# pass
+clock-islands-r21: ISLANDS_DIR = build/trials/islands_r21
+clock-islands-r21: ISLANDS_DB = $(BACKEND_DIR)/global_route.odb
+clock-islands-r21: ISLANDS_STRAP_CLEAR = 0.15
+clock-islands-r21: ISLANDS_CELL_GAP = 0.64
+clock-islands-r21: ISLANDS_PADDING = 2
+clock-islands-r21: ISLANDS_PIN_ISLANDS = 1
+clock-islands-r21:
+	@mkdir -p $(ISLANDS_DIR)
+	$(call islands_session,islands_first)
+	cat $(ISLANDS_DIR)/islands_first.txt
+	$(MAKE) -k --no-print-directory clock-islands-pass ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_PIN_ISLANDS=$(ISLANDS_PIN_ISLANDS)
 
 # layout picture of the final database
 picture: $(BACKEND_DIR)/final.png
