@@ -36,7 +36,7 @@ define backend_stage
 $(BACKEND_DIR)/$(1).key: backend-force $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3); echo "threads $(call stage_threads,$(1))"; \
-	    $(if $(CLOCK_ISLANDS),echo "clock_islands $(CLOCK_ISLANDS)";) } > $$@.new
+	    $(if $(and $(CLOCK_ISLANDS),$(filter eco eco_split,$(1))),echo "clock_islands $(CLOCK_ISLANDS)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
