@@ -39,11 +39,30 @@ foreach net_name [split [string trim [read $channel]] \n] {
     }
 }
 close $channel
+# with CLOCK_ISLANDS=1 a clock net above the leaf drivers keeps its island wire where every cell on it keeps its
+# place and footprint since the route stage, as for a threshold swap of a clock gate; one whose driver was sized up
+# or whose loads were split is routed again with the signal nets
+set keep_trunk [expr {[info exists ::env(CLOCK_ISLANDS)] && $::env(CLOCK_ISLANDS) eq "1"}]
+if {$keep_trunk} {
+    set tech [ord::get_db_tech]
+    source flow/wire_move.tcl
+    source flow/islands.tcl
+    set route_block [read_block $build_dir/route.odb]
+}
+set trunk_kept 0
 set rerouted 0
 foreach net_name [lsort -unique [concat $setup_nets [touched_nets $before_cells $after_cells]]] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$keep_trunk && $rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        set route_net [$route_block findNet $net_name]
+        if {$route_net ne "NULL" && [pin_footprints $net] eq [pin_footprints $route_net]} {
+            incr trunk_kept
+            continue
+        }
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -59,10 +78,16 @@ foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channe
     }
 }
 close $channel
+# with CLOCK_ISLANDS=1 a clock net above the leaf drivers keeps its island wire: the ECO's route holds it
+# (flow/clock_hold.tcl) and moves the other net of the marker
 foreach net_name [lsort -unique $marker_nets] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         error "no net $net_name, which route_drc.rpt names"
+    }
+    set rule [$net getNonDefaultRule]
+    if {$keep_trunk && $rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        continue
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -70,6 +95,7 @@ foreach net_name [lsort -unique $marker_nets] {
     }
 }
 puts "wires of [llength [lsort -unique $marker_nets]] nets at the routed database's markers removed"
+puts "clock nets above the leaf drivers that keep their wires: $trunk_kept"
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $layer_adjustment
 set_global_routing_layer_adjustment M6-M7 0.0

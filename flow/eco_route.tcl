@@ -19,6 +19,7 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
 set dbu [$block getDbUnitsPerMicron]
 # with CLOCK_ISLANDS=1 the clock nets above the leaf drivers keep their wires (flow/clock_hold.tcl)
 set hold_source $build_dir/$eco_input.odb
+set hold_reference $build_dir/route.odb
 source flow/clock_hold.tcl
 set rerouted 0
 foreach net [$block getNets] {

@@ -192,20 +192,25 @@ proc pins_in_islands {block islands upper_names} {
     return $pins
 }
 
-# the gap inside each M6 strap pair: stacks that landed in its 96 nm broke the wide-metal spacing of both straps, 54
-# of r17's violations
-proc block_strap_gaps {block} {
+# the gap inside each strap pair of a layer: stacks that landed in the 96 nm of an M6 pair broke the wide-metal spacing
+# of both straps, 54 of r17's violations, and M5 pads in the 72 nm of an M5 pair 13 of r21's (runs/r21.rst)
+proc block_strap_gaps {block {layer_name M6}} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set across [expr {[$layer getDirection] eq "HORIZONTAL" ? 1 : 0}]
     set straps {}
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {!$across} {
+                        set shape [list [$box yMin] [$box xMin] [$box yMax] [$box xMax]]
+                    }
+                    lappend straps $shape
                 }
             }
         }
     }
-    set m6 [[ord::get_db_tech] findLayer M6]
     set widest_gap [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
     set gaps 0
     set straps [lsort -integer -index 1 $straps]
@@ -214,7 +219,12 @@ proc block_strap_gaps {block} {
         lassign [lindex $straps $k] ux0 uy0 ux1 uy1
         set gap [expr {$uy0 - $ly1}]
         if {$gap > 0 && $gap < $widest_gap && $lx0 < $ux1 && $ux0 < $lx1} {
-            odb::dbObstruction_create $block $m6 [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0
+            set box [list [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0]
+            if {!$across} {
+                lassign $box a b c d
+                set box [list $b $a $d $c]
+            }
+            odb::dbObstruction_create $block $layer {*}$box
             incr gaps
         }
     }
@@ -365,4 +375,16 @@ proc hold_clock_wires {upper upper_names source_block corners} {
         lassign [grow_special_boxes $upper [dict create M2 20 M3 20 M4 40 M5 40] $keep_free] grown kept_sides
     }
     return [list $boxes $grown $kept_sides]
+}
+
+# the pins of a net as its cells stand, with each cell's master less its threshold flavour, whose LEF macros differ only
+# in their implant layers: where they match another database's, that database's wire still fits the net
+proc pin_footprints {net} {
+    set footprints {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend footprints [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+            [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] ""]]
+    }
+    return [lsort $footprints]
 }

@@ -138,6 +138,30 @@ set global_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set global_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 write_db $build_dir/global_route.odb
 
+# with CLOCK_ISLANDS=1 the detailed route takes three sessions of its own on that database (runs/r21.rst): the clock
+# cells above the leaves moved clear of the M6 strap pairs, of each other and of other cells, with global routes for
+# the new places (flow/islands_first.tcl); the clock nets above the leaf drivers routed alone in islands round their
+# cells (flow/islands_pass.tcl); and the other nets routed round those wires, held as special wiring grown by the
+# corner spacing (flow/islands_signals.tcl)
+if {[info exists ::env(CLOCK_ISLANDS)] && $::env(CLOCK_ISLANDS) eq "1"} {
+    foreach session {islands_first islands_pass islands_signals} {
+        exec env ISLANDS_DB=$build_dir/global_route.odb ISLANDS_DIR=$build_dir ISLANDS_STRAP_CLEAR=0.15 \
+            ISLANDS_CELL_GAP=0.64 ISLANDS_PADDING=2 ISLANDS_PIN_ISLANDS=1 ISLANDS_CORNERS=2 STAGE_THREADS=$threads \
+            openroad -no_init -threads $threads -exit flow/$session.tcl >@ stdout 2>@ stderr
+    }
+    file copy -force $build_dir/signals_drc.rpt $build_dir/route_drc.rpt
+    source flow/eco_procs.tcl
+    set report [open $build_dir/route.txt w]
+    puts $report "global_wns_ps [format %.1f $global_wns]"
+    puts $report "global_hold_ps [format %.1f $global_hold]"
+    puts $report "antenna_rounds 0"
+    puts $report "drc_markers [drc_markers $build_dir/route_drc.rpt]"
+    puts $report "instances [llength [$block getInsts]]"
+    close $report
+    file copy -force $build_dir/routed.odb $build_dir/route.odb
+    exit
+}
+
 # detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set antenna_rounds 0

@@ -36,7 +36,7 @@ define backend_stage
 $(BACKEND_DIR)/$(1).key: backend-force $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/$(1).tcl $(BACKEND_SETUP) $(3); echo "threads $(call stage_threads,$(1))"; \
-	    $(if $(and $(CLOCK_ISLANDS),$(filter eco eco_split,$(1))),echo "clock_islands $(CLOCK_ISLANDS)";) } > $$@.new
+	    $(if $(and $(CLOCK_ISLANDS),$(filter route eco eco_split,$(1))),echo "clock_islands $(CLOCK_ISLANDS)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
@@ -44,9 +44,12 @@ $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
 endef
 $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/scan_order.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
-$(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key))
 # with CLOCK_ISLANDS=1 the ECO round's routes hold the clock wires of the island pass (flow/clock_hold.tcl)
 CLOCK_HOLD := flow/clock_hold.tcl flow/islands.tcl flow/wire_move.tcl
+# with CLOCK_ISLANDS=1 the route stage runs the island sessions too
+ISLAND_ROUTE := flow/islands_first.tcl flow/islands_pass.tcl flow/islands_signals.tcl flow/trial_setup.tcl \
+    flow/eco_procs.tcl $(CLOCK_HOLD)
+$(eval $(call backend_stage,route,$(BACKEND_DIR)/cts.odb,$(BACKEND_DIR)/cts.key $(if $(CLOCK_ISLANDS),$(ISLAND_ROUTE))))
 # the ECO round runs in sessions of one corner each: SS for transition and setup, FF for hold and global routes, then
 # FF again for the detailed route
 $(eval $(call backend_stage,eco_setup,$(BACKEND_DIR)/route.odb,$(BACKEND_DIR)/route.key flow/eco_load.tcl flow/eco_extract.tcl flow/eco_procs.tcl))
@@ -68,10 +71,12 @@ ISLANDS_DB ?= $(BACKEND_DIR)/eco_vt.odb
 ISLANDS_DIR ?= build/trials/clock_islands
 islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=$(ISLANDS_CLOCK) \
     ISLANDS_CORNERS=$(ISLANDS_CORNERS) ISLANDS_STRAP_CLEAR=$(ISLANDS_STRAP_CLEAR) ISLANDS_CELL_GAP=$(ISLANDS_CELL_GAP) \
-    ISLANDS_PADDING=$(ISLANDS_PADDING) ISLANDS_PIN_ISLANDS=$(ISLANDS_PIN_ISLANDS) STAGE_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
+    ISLANDS_PADDING=$(ISLANDS_PADDING) ISLANDS_PIN_ISLANDS=$(ISLANDS_PIN_ISLANDS) ISLANDS_PIECES=$(ISLANDS_PIECES) \
+    STAGE_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl 2>&1 \
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
 .PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
-	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners clock-islands-r21
+	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners clock-islands-r21 \
+	clock-islands-r21-mend
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -207,3 +212,14 @@ corner-timing: $(BACKEND_DIR)/$(STAGE).odb
 	    grep -q "^corner_timing end" $(BACKEND_DIR)/$(STAGE)_$$corner.log || { echo "no result in $(BACKEND_DIR)/$(STAGE)_$$corner.log"; exit 1; }; \
 	    grep "^corner_timing\|^ports\|^class" $(BACKEND_DIR)/$(STAGE)_$$corner.log; \
 	done
+
+# run r21, second step: the island wires of clock-islands-r21 mended with every routing piece that the check found
+# blocked on its layer and the M5 strap pairs' gaps blocked, in its own folder
+clock-islands-r21-mend: ISLANDS_DIR = build/trials/islands_r21_mend
+clock-islands-r21-mend: ISLANDS_PIECES = build/trials/islands_r21/islands/clock_layers.txt
+clock-islands-r21-mend:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_r21/islands.odb $(ISLANDS_DIR)/islands.odb
+	$(call islands_session,islands_mend)
+	cat $(ISLANDS_DIR)/islands_mend.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
