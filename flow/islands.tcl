@@ -211,21 +211,28 @@ proc block_strap_gaps {block {layer_name M6}} {
             }
         }
     }
+    # the M5 straps stand in segments between the macros, so each strap is set against every later one that starts
+    # within the widest gap of its far edge, not only the next in order
     set widest_gap [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
     set gaps 0
     set straps [lsort -integer -index 1 $straps]
-    for {set k 1} {$k < [llength $straps]} {incr k} {
-        lassign [lindex $straps [expr {$k - 1}]] lx0 ly0 lx1 ly1
-        lassign [lindex $straps $k] ux0 uy0 ux1 uy1
-        set gap [expr {$uy0 - $ly1}]
-        if {$gap > 0 && $gap < $widest_gap && $lx0 < $ux1 && $ux0 < $lx1} {
-            set box [list [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0]
-            if {!$across} {
-                lassign $box a b c d
-                set box [list $b $a $d $c]
+    set count [llength $straps]
+    for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $straps $k] lx0 ly0 lx1 ly1
+        for {set j [expr {$k + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $straps $j] ux0 uy0 ux1 uy1
+            if {$uy0 - $ly1 >= $widest_gap} {
+                break
             }
-            odb::dbObstruction_create $block $layer {*}$box
-            incr gaps
+            if {$uy0 - $ly1 > 0 && $lx0 < $ux1 && $ux0 < $lx1} {
+                set box [list [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0]
+                if {!$across} {
+                    lassign $box a b c d
+                    set box [list $b $a $d $c]
+                }
+                odb::dbObstruction_create $block $layer {*}$box
+                incr gaps
+            }
         }
     }
     return $gaps

@@ -7,9 +7,14 @@ source flow/trial_setup.tcl
 set report [open $out_dir/islands_mend.txt w]
 
 set islands [island_boxes [net_outlines $upper] [expr {round(0.3 * $dbu)}] 40]
-puts $report "blockages_per_layer_m2_m3 [block_outside $block $islands {M2 M3}]"
-set pin_islands [pin_island_boxes $upper $islands [expr {round(0.2 * $dbu)}]]
-puts $report "blockages_per_layer_m4_m5 [block_outside $block $pin_islands {M4 M5}]"
+# the islands as the pass had them: M4 and M5 round the pins alone with ISLANDS_PIN_ISLANDS=1
+if {[info exists ::env(ISLANDS_PIN_ISLANDS)] && $::env(ISLANDS_PIN_ISLANDS) eq "1"} {
+    puts $report "blockages_per_layer_m2_m3 [block_outside $block $islands {M2 M3}]"
+    set pin_islands [pin_island_boxes $upper $islands [expr {round(0.2 * $dbu)}]]
+    puts $report "blockages_per_layer_m4_m5 [block_outside $block $pin_islands {M4 M5}]"
+} else {
+    puts $report "blockages_per_layer [block_outside $block $islands {M2 M3 M4 M5}]"
+}
 puts $report "strap_pair_gaps [block_strap_gaps $block M6] [block_strap_gaps $block M5]"
 
 # the routing pieces of the check's report on the island pass's database, each blocked on its layer 20 nm round its

@@ -76,7 +76,7 @@ islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLAND
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
 .PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
 	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners clock-islands-r21 \
-	clock-islands-r21-mend
+	clock-islands-r21-mend clock-islands-r21c clock-islands-r21c-mend clock-islands-r21c-mend2
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -217,9 +217,36 @@ corner-timing: $(BACKEND_DIR)/$(STAGE).odb
 # blocked on its layer and the M5 strap pairs' gaps blocked, in its own folder
 clock-islands-r21-mend: ISLANDS_DIR = build/trials/islands_r21_mend
 clock-islands-r21-mend: ISLANDS_PIECES = build/trials/islands_r21/islands/clock_layers.txt
+clock-islands-r21-mend: ISLANDS_PIN_ISLANDS = 1
 clock-islands-r21-mend:
 	@mkdir -p $(ISLANDS_DIR)
 	cp build/trials/islands_r21/islands.odb $(ISLANDS_DIR)/islands.odb
+	$(call islands_session,islands_mend)
+	cat $(ISLANDS_DIR)/islands_mend.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
+
+# run r21, third form: the committed move of clock-islands-r21, the island pass over whole islands on M2 to M5 as in
+# r21's first form, then (clock-islands-r21c-mend alone) the jogs of that pass blocked and mended and the signal nets
+# routed round the mended wires with their boxes grown in full by the corner spacing
+clock-islands-r21c clock-islands-r21c-mend: ISLANDS_DIR = build/trials/islands_r21c
+clock-islands-r21c-mend: ISLANDS_PIECES = build/trials/islands_r21c/islands/clock_layers.txt
+clock-islands-r21c:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_r21/placed.odb $(ISLANDS_DIR)/placed.odb
+	-$(MAKE) --no-print-directory clock-islands-pass ISLANDS_DIR=$(ISLANDS_DIR)
+	$(MAKE) --no-print-directory clock-islands-r21c-mend
+clock-islands-r21c-mend:
+	$(call islands_session,islands_mend)
+	cat $(ISLANDS_DIR)/islands_mend.txt
+	-taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
+	$(MAKE) --no-print-directory clock-islands-signals ISLANDS_DIR=$(ISLANDS_DIR) ISLANDS_CLOCK=islands_mended \
+	    ISLANDS_CORNERS=1
+# a second mending round on the mended wires of clock-islands-r21c-mend, with their remaining jogs blocked
+clock-islands-r21c-mend2: ISLANDS_DIR = build/trials/islands_r21c2
+clock-islands-r21c-mend2: ISLANDS_PIECES = build/trials/islands_r21c/islands_mended/clock_layers.txt
+clock-islands-r21c-mend2:
+	@mkdir -p $(ISLANDS_DIR)
+	cp build/trials/islands_r21c/islands_mended.odb $(ISLANDS_DIR)/islands.odb
 	$(call islands_session,islands_mend)
 	cat $(ISLANDS_DIR)/islands_mend.txt
 	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
