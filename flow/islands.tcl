@@ -395,3 +395,19 @@ proc pin_footprints {net} {
     }
     return [lsort $footprints]
 }
+
+# the other pins' access points kept free in the islands, then the router on the clock nets and the database written
+# without the session's obstructions; returns the router's markers (flow/islands_pass.tcl, flow/islands_mend.tcl)
+proc island_route {report islands drc_report db_file drop route_args} {
+    lassign [reserve_access_points $::block $islands $::upper $::upper_names] reserved without_point
+    puts $report "reserved_access_points $reserved"
+    puts $report "island_pins_without_point $without_point"
+    if {$drop} {
+        drop_access_points $::block
+    }
+    set_routing_layers -signal $::route_min_layer-$::route_max_layer -clock M6-M7
+    detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+    clear_obstructions $::block
+    write_db $db_file
+    return [drc_markers $drc_report]
+}

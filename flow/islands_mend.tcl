@@ -39,14 +39,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts $report "pieces_blocked $jogs"
-lassign [reserve_access_points $block $islands $upper $upper_names] reserved without_point
-puts $report "reserved_access_points $reserved"
-puts $report "island_pins_without_point $without_point"
-drop_access_points $block
-
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
-detailed_route -output_drc $out_dir/mend_drc.rpt -drc_report_iter_step 4 -verbose 1
-clear_obstructions $block
-write_db $out_dir/islands_mended.odb
-puts $report "mend_markers [drc_markers $out_dir/mend_drc.rpt]"
+set markers [island_route $report $islands $out_dir/mend_drc.rpt $out_dir/islands_mended.odb 1 \
+    {-drc_report_iter_step 4}]
+puts $report "mend_markers $markers"
 close $report

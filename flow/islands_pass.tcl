@@ -27,13 +27,6 @@ if {[info exists ::env(ISLANDS_PIN_ISLANDS)] && $::env(ISLANDS_PIN_ISLANDS) eq "
 }
 
 puts $report "strap_pair_gaps [block_strap_gaps $block]"
-lassign [reserve_access_points $block $islands $upper $upper_names] reserved without_point
-puts $report "reserved_access_points $reserved"
-puts $report "island_pins_without_point $without_point"
-
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock M6-M7
-detailed_route -output_drc $out_dir/islands_drc.rpt -droute_end_iter 12 -verbose 1
-clear_obstructions $block
-write_db $out_dir/islands.odb
-puts $report "island_markers [drc_markers $out_dir/islands_drc.rpt]"
+set markers [island_route $report $islands $out_dir/islands_drc.rpt $out_dir/islands.odb 0 {-droute_end_iter 12}]
+puts $report "island_markers $markers"
 close $report

@@ -213,17 +213,22 @@ corner-timing: $(BACKEND_DIR)/$(STAGE).odb
 	    grep "^corner_timing\|^ports\|^class" $(BACKEND_DIR)/$(STAGE)_$$corner.log; \
 	done
 
+# the mending pass (flow/islands_mend.tcl) on a copy of an island database, then the clock-layer check
+define islands_mend_from
+	@mkdir -p $(ISLANDS_DIR)
+	cp $(1) $(ISLANDS_DIR)/islands.odb
+	$(call islands_session,islands_mend)
+	cat $(ISLANDS_DIR)/islands_mend.txt
+	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
+endef
+
 # run r21, second step: the island wires of clock-islands-r21 mended with every routing piece that the check found
 # blocked on its layer and the M5 strap pairs' gaps blocked, in its own folder
 clock-islands-r21-mend: ISLANDS_DIR = build/trials/islands_r21_mend
 clock-islands-r21-mend: ISLANDS_PIECES = build/trials/islands_r21/islands/clock_layers.txt
 clock-islands-r21-mend: ISLANDS_PIN_ISLANDS = 1
 clock-islands-r21-mend:
-	@mkdir -p $(ISLANDS_DIR)
-	cp build/trials/islands_r21/islands.odb $(ISLANDS_DIR)/islands.odb
-	$(call islands_session,islands_mend)
-	cat $(ISLANDS_DIR)/islands_mend.txt
-	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
+	$(call islands_mend_from,build/trials/islands_r21/islands.odb)
 
 # run r21, third form: the committed move of clock-islands-r21, the island pass over whole islands on M2 to M5 as in
 # r21's first form, then (clock-islands-r21c-mend alone) the jogs of that pass blocked and mended and the signal nets
@@ -245,8 +250,4 @@ clock-islands-r21c-mend:
 clock-islands-r21c-mend2: ISLANDS_DIR = build/trials/islands_r21c2
 clock-islands-r21c-mend2: ISLANDS_PIECES = build/trials/islands_r21c/islands_mended/clock_layers.txt
 clock-islands-r21c-mend2:
-	@mkdir -p $(ISLANDS_DIR)
-	cp build/trials/islands_r21c/islands_mended.odb $(ISLANDS_DIR)/islands.odb
-	$(call islands_session,islands_mend)
-	cat $(ISLANDS_DIR)/islands_mend.txt
-	taskset -c $(BACKEND_CPUS) scripts/clock_layers $(ISLANDS_DIR)/islands_mended.odb $(ISLANDS_DIR)/islands_mended
+	$(call islands_mend_from,build/trials/islands_r21c/islands_mended.odb)
