@@ -323,8 +323,23 @@ error.
        76 pieces and no router violation, but sign-off's routing check found 116 corner-spacing violations between
        clock and signal wires, which the router does not check against special wiring. With those wires grown by
        the corner spacing while they are held, the routing and deck checks leave 2 shorts on M2 (``runs/r19.rst``).
-       The steps are not yet in the flow, which needs the tree stage onwards again (about five hours), and r18
-       rebuilt the flow as it stands.
+       In r21 the clock cells moved before the island pass, 0.15 um clear of the M6 strap pairs, 0.64 um from each
+       other so that no two islands meet, and two sites from other cells (2,040 of 3,035 moved, 6.86 um at most,
+       setup at global routing -52.4 ps against the route stage's -55.4 ps). The island pass then left no
+       violation at another net's pin or an M6 strap; its pieces are jogs of M6 wires through other clock cells'
+       islands (26 over whole islands, 16 with M4 and M5 open only round the pins, which put 13 stack pads beside M5
+       supply straps). Blocking those jogs and mending left 17 pieces after one round, 2 after the second and 11
+       after a third, each with no violation; the last are on two nets that cross the H-tree branch at y = 21 um,
+       where the rounds do not converge. The signal nets routed round the first round's wires, held with their corners grown
+       in full, with no violation, and sign-off's routing, drc and lvs checks pass on that database with its 17
+       pieces (``make clock-islands-r21``, ``make clock-islands-r21c``, ``runs/r21.rst``). Run r22 took
+       that route through the ECO round with the island wires held: the round's clock transition repair split four
+       nets above the leaf drivers, whose loads then found no access beside the held stacks, and the round stopped;
+       sign-off of the route without the round passed LVS, drop and power and failed on 14 M3 corner spacings, 13
+       M5 supply spacings and the timing that the round repairs, with 16 pieces (``runs/r22.rst``). With
+       ``CLOCK_ISLANDS=1`` the route stage runs the steps of r21's committed form and the round keeps each unchanged
+       net's island wire; that path has not run end to end, the flow's default is unchanged, and r18 rebuilt it as
+       it stands.
    * - C8
      - Clock transition. On r05's final database 41 clock pins are over 45 ps at SS, worst 75.1 ps at a clock gate,
        and sign-off finds 5 register clock pins over at TT, worst 61.2 ps on one leaf net of the tree builder.

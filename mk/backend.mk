@@ -76,7 +76,8 @@ islands_session = set -o pipefail; ISLANDS_DB=$(ISLANDS_DB) ISLANDS_DIR=$(ISLAND
     | tee $(ISLANDS_DIR)/$(1).log > /dev/null
 .PHONY: clock-islands clock-islands-move clock-islands-first clock-islands-pass clock-islands-signals clock-islands-r19 \
 	clock-islands-repair clock-islands-r19-repair clock-islands-clock-repair clock-islands-r19-corners clock-islands-r21 \
-	clock-islands-r21-mend clock-islands-r21c clock-islands-r21c-mend clock-islands-r21c-mend2
+	clock-islands-r21-mend clock-islands-r21c clock-islands-r21c-mend clock-islands-r21c-mend2 \
+	clock-islands-r21c-mend3
 clock-islands:
 	@mkdir -p $(ISLANDS_DIR)
 	$(call islands_session,clock_islands)
@@ -251,3 +252,8 @@ clock-islands-r21c-mend2: ISLANDS_DIR = build/trials/islands_r21c2
 clock-islands-r21c-mend2: ISLANDS_PIECES = build/trials/islands_r21c/islands_mended/clock_layers.txt
 clock-islands-r21c-mend2:
 	$(call islands_mend_from,build/trials/islands_r21c/islands_mended.odb)
+# a third round on the wires of the second
+clock-islands-r21c-mend3: ISLANDS_DIR = build/trials/islands_r21c3
+clock-islands-r21c-mend3: ISLANDS_PIECES = build/trials/islands_r21c2/islands_mended/clock_layers.txt
+clock-islands-r21c-mend3:
+	$(call islands_mend_from,build/trials/islands_r21c2/islands_mended.odb)

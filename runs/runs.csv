@@ -82,3 +82,12 @@ r19,d5b1c63,clock islands repair,384,,22346,2385,,238.95x159.30,,,,,,764,make cl
 r19,d5b1c63,clock islands clock repair,384,,22346,2385,,238.95x159.30,,,,,,0,make clock-islands-r19-repair: the island wires mended without the islands' blockages before any signal net: 47 violations then none after 6 passes; 76 pieces below M6 (runs/r19.rst)
 r19,d5b1c63,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,signal nets round the mended wires: none after 7 iterations; 76 pieces; sign-off --only routing drc lvs on the filled database: LVS passes; 116 corner-spacing violations (M2 7; M3 105; M4 4) between clock and signal wires; deck M2.S.6 3 and M3.S.6 22 on 85 of 425 windows (runs/r19.rst)
 r19,12eb31b,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,4,make clock-islands-r19-corners: signal nets round the mended wires with each special box below M6 grown by its corner spacing: 4 violations left after 64 iterations; 76 pieces; sign-off --only routing drc lvs: deck passes on its 85 windows; no corner-spacing violation; 2 shorts on M2 (_071912_ and clock_end_40_net; _089901_ and clock_tap_20_net) (runs/r19.rst)
+r21,e7770ce,clock islands move,384,,22346,2385,,238.95x159.30,,-52.4,-4993,3.7,0,,make clock-islands-r21: 2040 of 3035 clock cells moved 0.15 um clear of the M6 strap pairs; 0.64 um apart; two sites from other cells; largest 6.86 um; global routes 1086571 um; timing at global routing by a scratch session against -55.4 ps on the route stage's placement (runs/r21.rst)
+r21,e7770ce,clock islands pass,384,,22346,2385,,238.95x159.30,,,,,,15,island pass with M4 and M5 open round the clock pins: 15 violations (13 M5 spacings to the supply); 16 pieces below M6; the first form with whole islands and the cells in name order: 18 violations and 43 pieces (runs/r21.rst)
+r21,e7770ce,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,1,signal nets round the island wires with the corner growth kept still beside other pins: 1 marker after 49 iterations; no short; 16 pieces (runs/r21.rst)
+r21,434c389,clock islands pass,384,,22346,2385,,238.95x159.30,,,,,,0,make clock-islands-r21c: pass over whole islands on the same move: no violation; 26 pieces; all jogs of M6 wires through other clock cells' islands; blocked and mended: no violation and 17 pieces (runs/r21.rst)
+r22,f718a95,eco,384,,22346,2385,,238.95x159.30,,-30.1,-283,-18.7,,,ECO round on r21's route with the island wires held: 286 held; the clock transition repair split 4 nets above the leaf drivers; their loads found no access beside the held stacks; 4 nets unrouted and the stage stopped (runs/r22.rst)
+r22,f718a95,signoff,384,,22346,2385,,238.95x159.30,,-30.1,-283,-1.0,,,sign-off of r21's route without the ECO round: SIGNOFF FAIL 24 passed; LVS IR power clocks pass; routing 14 M3 corner and 13 M5 supply spacings; drc M3.S.6 8; slack and electrical as before the round; clock_layers 16 pieces; clock_slew 48 pins over (runs/r22.rst)
+r21,434c389,clock islands signals,384,,22346,2385,,238.95x159.30,,,,,0,0,make clock-islands-r21c-mend: signal nets round the mended wires with the corner growth in full: no violation after 33 iterations; 17 pieces; sign-off --only routing drc lvs on the filled database: all pass (runs/r21.rst)
+r21,434c389,clock islands mend,384,,22346,2385,,238.95x159.30,,,,,,0,second mending round (make clock-islands-r21c-mend2; run by hand at three threads): 13 jog wires blocked; no violation; 2 pieces on the clock nets alone (runs/r21.rst)
+r21,2db0860,clock islands mend,384,,22346,2385,,238.95x159.30,,,,,,0,third mending round (make clock-islands-r21c-mend3): the 2 jogs blocked; no violation; 11 pieces on clock_end_69_net and clock_end_73_net where they cross the H-tree branch at y = 21 um (runs/r21.rst)
