@@ -80,27 +80,29 @@ the shift modes, chain order by leaf net.
 
 Open, in `signoff/pending`:
 
-- 1,522 wire pieces below M6 on the clock nets above the leaves, most on the tap nets, where the router joins
-  leaf drivers' pins a few rows apart on M3. Trial r17 moved the clock cells out of the rows under the M6 strap
-  pairs, routed these nets first in islands round their cells with the other pins' access points kept free, and
-  then routed the signal nets round them: 29 pieces were left, with 71 violations between the clock wires and the
-  supply or other pins. Trial r19 mended those wires before the signal nets and left 76 pieces, and with the clock
-  wires grown by the corner spacing while the signal nets were routed, 2 shorts on M2. Trial r21 spaced the clock
-  cells 0.64 um apart, 0.15 um clear of the strap pairs and two sites from other cells before the island pass: the
-  pass leaves no violation, and its pieces are jogs of M6 wires through other clock cells' islands. Blocking the
-  jogs and mending left 17 pieces after one round, 2 after a second and 11 after a third, on two nets that cross the
-  H-tree branch at y = 21 um; the signal nets routed round the first
-  round's wires with no violation, and sign-off's routing, drc and lvs checks pass on that database. Run r22 took
-  an earlier form of r21's route through sign-off; the ECO round could not run on it, since its clock transition
-  repair changes nets above the leaf drivers, which then find no pin access beside the held wires (`runs/r16.rst`, `runs/r17.rst`, `runs/r19.rst`, `runs/r21.rst`,
-  `runs/r22.rst`). `CLOCK_ISLANDS=1` puts the steps of r21's committed form into the route stage (not yet the
-  third form's whole islands, mending rounds and full corner growth) and holds the island wires in the ECO round; it
-  has not run end to end, and the default flow is unchanged.
+- 1,522 wire pieces below M6 on the clock nets above the leaves, most on the tap nets, where the router joins leaf
+  drivers' pins a few rows apart on M3. Trial r17 moved the clock cells out of the rows under the M6 strap pairs,
+  routed these nets first in islands round their cells with the other pins' access points kept free, and then routed
+  the signal nets round them: 29 pieces were left, with 71 violations between the clock wires and the supply or other
+  pins. Trial r19 mended those wires before the signal nets and left 76 pieces, and with the clock wires grown by the
+  corner spacing while the signal nets were routed, 2 shorts on M2. Trial r21 spaced the clock cells 0.64 um apart,
+  0.15 um clear of the strap pairs and two sites from other cells before the island pass: the pass leaves no
+  violation, and its pieces are jogs of M6 wires through other clock cells' islands. Blocking the jogs and mending
+  left 17 pieces after one round, 2 after a second and 11 after a third, on two nets that cross the H-tree branch at
+  y = 21 um; the signal nets routed round the first round's wires with no violation, and sign-off's routing, drc and lvs
+  checks pass on that database. Run r22 took an earlier form of r21's route through sign-off; the ECO round could not
+  run on it, since its clock transition repair changes nets above the leaf drivers, which then find no pin access
+  beside the held wires (`runs/r16.rst`, `runs/r17.rst`, `runs/r19.rst`, `runs/r21.rst`, `runs/r22.rst`).
+  `CLOCK_ISLANDS=1` puts the steps of r21's committed form into the route stage (not yet the third form's whole
+  islands, mending rounds and full corner growth) and holds the island wires in the ECO round; it has not run end to
+  end, and the default flow is unchanged.
+
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
 - CI takes 20 to 23 minutes against about 20 (1,225 s in CI's run of commit 8a4b490, 1,364 s in a clean clone of
-  e9b9113 here), most of them in synthesis and timing-driven global placement (1,234 s of the clean clone's 1,364 s). A placement without the timing-driven iterations takes under a minute but starts the
-  placement stage's repair 734 ps further from closure (`runs/r20.rst`).
+  e9b9113 here), most of them in synthesis and timing-driven global placement (1,234 s of the clean clone's 1,364 s).
+  A placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
+  further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
 - Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
   the interface catches four of them.
@@ -141,16 +143,17 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
 `THREADS=8`. The function checks run beside the flow, which stops after global placement, on the cores that the flow
-leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its
-twelve sessions at once. CI's own run of commit 8a4b490 passed in 1,225 s (20.4 minutes); its runs of the four
-commits landed before it took 1,395 to 1,529 s. A clean clone of commit e9b9113 with an empty HOME passed here in
-1,364 s (23 minutes) against an aim of 20, with nothing else running on the machine: the function lane took 594 s, and the flow lane 1,234 s to
-global placement, then 126 s for its checks (commit f97f3c0: 1,452 s, with 1,317 s and 131 s). Global placement alone takes about
-17 minutes, most of them in one pass of the resizer that rebuffers every driver on one thread: the stage gave the same
-database at nine threads as at eight and was no faster (`runs/r18.rst`). Run r20 (`runs/r20.rst`) moved and dropped
-its timing-driven iterations: every schedule that keeps one took 1,006 to 1,111 s, and the placement without them
-took 53 s but left the placement stage's repair at -899 ps against -165 ps, so the flow keeps its placement and the
-aim of 20 minutes is met only in CI's fastest run. The die-area goal is judged by `make signoff`, since CI builds no routed layout.
+leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its twelve
+sessions at once. CI's own run of commit 8a4b490 passed in 1,225 s (20.4 minutes); its runs of the four commits landed
+before it took 1,395 to 1,529 s. A clean clone of commit e9b9113 with an empty HOME passed here in 1,364 s (23
+minutes) against an aim of 20, with nothing else running on the machine: the function lane took 594 s, and the flow
+lane 1,234 s to global placement, then 126 s for its checks (commit f97f3c0: 1,452 s, with 1,317 s and 131 s). Global
+placement alone takes about 17 minutes, most of them in one pass of the resizer that rebuffers every driver on one
+thread: the stage gave the same database at nine threads as at eight and was no faster (`runs/r18.rst`). Run r20
+(`runs/r20.rst`) moved and dropped its timing-driven iterations: every schedule that keeps one took 1,006 to 1,111 s,
+and the placement without them took 53 s but left the placement stage's repair at -899 ps against -165 ps, so the flow
+keeps its placement and the aim of 20 minutes is met only in CI's fastest run. The die-area goal is judged by `make
+signoff`, since CI builds no routed layout.
 
 ## Layout of the repository
 
