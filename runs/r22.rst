@@ -3,7 +3,8 @@ Run r22: the ECO round and sign-off on r21's island route
 
 Run r22 takes the routed trial database of run r21 (``runs/r21.rst``: the clock cells moved, the clock nets above the
 leaf drivers routed first in islands, the signal nets round them) as the route stage's database, in a work tree of
-commit f718a95 whose ``build/flow`` held the flow's stages up to the tree from r18, and runs the stages after it by
+commit f718a95 (its first session ran at 3bad817, whose script of that session is the same) whose ``build/flow``
+held the flow's stages up to the tree from r18, and runs the stages after it by
 hand with ``CLOCK_ISLANDS=1``, the thread counts of the makefiles and the flow's scripts. It is a trial: ``make`` did
 not run it, and its route stage came from r21's make targets, not from the route stage with ``CLOCK_ISLANDS=1``.
 
