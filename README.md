@@ -58,7 +58,7 @@ cb3f83f, and its sign-off and own checks gave their figures in the r15 column ag
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r15 |
 | scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r15's final database |
 | size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r15 |
-| CI time | about 20 minutes | 1,225 s (20.4 minutes) in CI's run of commit 8a4b490; 1,364 s (23 minutes) in a clean clone here at eight threads (commit e9b9113); met only at the low end | | see below |
+| CI time | about 20 minutes | 1,225 s (20.4 minutes) in CI's run of commit 8a4b490; 1,236 s (20.6 minutes) in a clean clone of commit f1b5916 here at eight threads (e9b9113: 1,364 s) | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -99,8 +99,8 @@ Open, in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes 20 to 23 minutes against about 20 (1,225 s in CI's run of commit 8a4b490, 1,364 s in a clean clone of
-  e9b9113 here), most of them in synthesis and timing-driven global placement (1,234 s of the clean clone's 1,364 s).
+- CI takes 20 to 23 minutes against about 20 (1,225 s in CI's run of commit 8a4b490, 1,236 s in a clean clone of
+  f1b5916 here and 1,364 s in one of e9b9113), most of them in synthesis and timing-driven global placement (1,234 s of the clean clone's 1,364 s).
   A placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
@@ -145,14 +145,15 @@ CI runs `.ci/run`, which installs the Debian packages it uses and then runs `mak
 `THREADS=8`. The function checks run beside the flow, which stops after global placement, on the cores that the flow
 leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its twelve
 sessions at once. CI's own run of commit 8a4b490 passed in 1,225 s (20.4 minutes); its runs of the four commits landed
-before it took 1,395 to 1,529 s. A clean clone of commit e9b9113 with an empty HOME passed here in 1,364 s (23
+before it took 1,395 to 1,529 s. A clean clone of commit f1b5916 with an empty HOME passed here in 1,236 s (function
+lane 578 s, flow lane 1,099 s to global placement, then 135 s for its checks). A clean clone of commit e9b9113 with an empty HOME passed here in 1,364 s (23
 minutes) against an aim of 20, with nothing else running on the machine: the function lane took 594 s, and the flow
 lane 1,234 s to global placement, then 126 s for its checks (commit f97f3c0: 1,452 s, with 1,317 s and 131 s). Global
 placement alone takes about 17 minutes, most of them in one pass of the resizer that rebuffers every driver on one
 thread: the stage gave the same database at nine threads as at eight and was no faster (`runs/r18.rst`). Run r20
 (`runs/r20.rst`) moved and dropped its timing-driven iterations: every schedule that keeps one took 1,006 to 1,111 s,
 and the placement without them took 53 s but left the placement stage's repair at -899 ps against -165 ps, so the flow
-keeps its placement and the aim of 20 minutes is met only in CI's fastest run. The die-area goal is judged by `make
+keeps its placement and the aim of 20 minutes is met only narrowly and not in every run. The die-area goal is judged by `make
 signoff`, since CI builds no routed layout.
 
 ## Layout of the repository
