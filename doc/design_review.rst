@@ -384,7 +384,8 @@ error.
      - moderate
      - Stop CI's flow after global placement and run the function checks beside it.
      - a timed CI run in a clean clone
-     - partly. A clean clone of commit e9b9113 passed in 1,364 s (23 minutes) at eight threads: the function lane,
+     - partly. A clean clone of commit f1b5916 passed in 1,236 s (20.6 minutes) at eight threads, and CI's own run of
+       8a4b490 in 1,225 s. A clean clone of commit e9b9113 passed in 1,364 s (23 minutes): the function lane,
        now on the cores that the flow leaves free, took 10 minutes, and the flow lane 21 minutes to global
        placement, then 2 minutes for the checks of the placed database, which run side by side with the early
        sign-off run's twelve sessions at once (commit f97f3c0: 1,452 s, commit 478aeea: 1,586 s, commit 903630d:
@@ -392,7 +393,7 @@ error.
        placement's resizer sets the time, and more threads do not shorten it (``runs/r18.rst``). Its timing-driven
        iterations each rebuffer every driver on one thread, and the first such pass takes about 12 minutes wherever
        it comes. Without them the stage takes 53 s, but the placement stage's repair starts at -899 ps against
-       -165 ps and had not converged after 660 iterations (``runs/r20.rst``). The aim of 20 minutes is not met.
+       -165 ps and had not converged after 660 iterations (``runs/r20.rst``). The aim of about 20 minutes is met only narrowly and not in every run.
    * - C12
      - README picture. The README's picture is r05's filled layout, a database that fails sign-off, and it does not
        show where the units lie.
