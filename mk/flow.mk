@@ -2,7 +2,8 @@ FLOW_DIR := build/flow
 FLOW_THREADS := 8
 FLOW_CPUS ?= 0-$(shell echo $$(($(FLOW_THREADS) - 1)))
 FLOW_SETUP := flow/settings.tcl flow/load.tcl build/grade/key
-FLOW_RTL = design.json $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f.startswith('rtl/')))")
+# the RTL files that design.json names, by name and content, so that a change to its testbench part keeps the stages
+FLOW_RTL = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f.startswith('rtl/')))")
 FLOW_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram7_128x64.lef fakeram7_64x28.lef fakeregfile_64x64.lef fakeregfile_128x64.lef
 OPENROAD_FLOW = set -o pipefail; taskset -c $(FLOW_CPUS) openroad -no_init -threads $(FLOW_THREADS) -exit

@@ -74,6 +74,20 @@ module escalation (
   logic              sweep_last;
   logic [7:0]        credit_free;
   logic [7:0]        home_open;
+  logic [7:0]        threshold_last;
+  logic              enable_last;
+  logic              commit_late;
+  logic              commit_settled;
+  logic [2:0]        commit_late_home;
+  logic [2:0]        commit_settled_home;
+  logic              credit_kept;
+  logic              spoil;
+  logic              scan_restart;
+  logic              sweep_all_unsettled;
+  logic [7:0]        sweep_unsettled;
+  logic [7:0]        unsettled;
+  logic [7:0]        scan_credit;
+  logic [7:0]        scan_slot;
 
   logic [7:0]        best_valid;
   logic [7:0][5:0]   best_source;
@@ -274,11 +288,51 @@ module escalation (
     sample_home <= rejected_home[read_source];
     sample_saturated <= saturated[read_source];
     sample_eligible <= read_valid && read_active && escalation_enable && starved[read_source] &&
+                       !(event_clear && event_source == read_source) &&
                        !reservation_valid[read_source] && !releasing[read_source] &&
                        credit_free[rejected_home[read_source]];
   end
 
   assign sweep_last = sample_valid && sample_source == 6'd63;
+
+  // unsettled sweeps
+  // a home's offer must come from a sweep in which every read saw the same shared state. a reserved credit that
+  // frees halfway through would leave out the sources read before it, and a commit leaves the next oldest source of
+  // its home unknown. while that home still has a reserved credit free, which credit_free shows two cycles after the
+  // commit, or after a drop, the other homes' offers may pass that source, so they are spoiled too. such a sweep
+  // publishes no offer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_late <= 1'b0;
+      commit_settled <= 1'b0;
+    end else begin
+      commit_late <= commit;
+      commit_settled <= commit_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_late_home <= pick_home;
+    commit_settled_home <= commit_late_home;
+    threshold_last <= starve_threshold;
+    enable_last <= escalation_enable;
+  end
+
+  assign credit_kept = commit_settled && credit_free[commit_settled_home];
+  assign spoil = pick_drop || credit_kept;
+  assign sweep_all_unsettled = spoil || starve_threshold != threshold_last || escalation_enable != enable_last;
+  assign unsettled = ~credit_free | {8{sweep_all_unsettled}} | (commit ? 8'd1 << pick_home : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_unsettled <= '1;
+    end else if (sweep_last) begin
+      sweep_unsettled <= unsettled;
+    end else begin
+      sweep_unsettled <= sweep_unsettled | unsettled;
+    end
+  end
+
   assign sample_older = !best_valid[sample_home] || waited_longer(sample_stamp, sample_saturated,
                         best_stamp[sample_home], best_saturated[sample_home]);
 
@@ -292,12 +346,12 @@ module escalation (
         take = sample_valid && sample_eligible && sample_home == 3'(h) && sample_older;
         if (sweep_last) begin
           best_valid[h] <= 1'b0;
-          offer_valid[h] <= best_valid[h] || take;
+          offer_valid[h] <= (best_valid[h] || take) && !sweep_unsettled[h] && !unsettled[h];
         end else begin
           if (take) begin
             best_valid[h] <= 1'b1;
           end
-          if ((commit || pick_drop) && pick_home == 3'(h)) begin
+          if (spoil || commit && pick_home == 3'(h)) begin
             offer_valid[h] <= 1'b0;
           end
         end
@@ -327,9 +381,20 @@ module escalation (
   // its slot, so that it takes the slot in the cycle in which the slot frees, ahead of admission. a free entry serves
   // every home alike, so only the commit checks it, and an entry freed halfway through a round cannot favour the homes
   // scanned after it. the scan restarts at home 0 when a sweep replaces the offers, because a round that began before
-  // would miss the new offers of the homes it had passed.
-  assign scan_candidate = offer_valid[scan_home] && credit_free[scan_home];
-  assign scan_open = scan_candidate && home_open[scan_home];
+  // would miss the new offers of the homes it had passed, and after a commit or a spoil, because the round may hold
+  // an offer that is gone. a round reads the credits and slots of its first cycle, so a credit or slot that frees
+  // partway through cannot favour the homes scanned after it.
+  assign scan_restart = sweep_last || commit || spoil;
+
+  always_ff @(posedge clk) begin
+    if (scan_restart || scan_home == 3'd7) begin
+      scan_credit <= credit_free;
+      scan_slot <= home_open;
+    end
+  end
+
+  assign scan_candidate = offer_valid[scan_home] && scan_credit[scan_home];
+  assign scan_open = scan_candidate && scan_slot[scan_home];
   assign scan_saturated = offer_saturated[scan_home];
   assign scan_older_open = !open_valid || ranks_ahead(offer_stamp[scan_home], scan_saturated, offer_source[scan_home],
                                                       open_stamp, open_saturated, open_source);
@@ -345,17 +410,20 @@ module escalation (
       any_valid <= 1'b0;
       pick_valid <= 1'b0;
     end else begin
-      scan_home <= sweep_last ? 3'd0 : scan_home + 3'd1;
-      if (scan_home == 3'd7) begin
+      scan_home <= scan_restart ? 3'd0 : scan_home + 3'd1;
+      if (scan_restart) begin
+        open_valid <= 1'b0;
+        any_valid <= 1'b0;
+        if (commit || spoil) begin
+          pick_valid <= 1'b0;
+        end
+      end else if (scan_home == 3'd7) begin
         open_valid <= 1'b0;
         any_valid <= 1'b0;
         pick_valid <= open_valid || any_valid || scan_candidate;
       end else begin
-        open_valid <= !sweep_last && (open_valid || scan_open);
-        any_valid <= !sweep_last && (any_valid || scan_candidate);
-        if (commit || pick_drop) begin
-          pick_valid <= 1'b0;
-        end
+        open_valid <= open_valid || scan_open;
+        any_valid <= any_valid || scan_candidate;
       end
     end
   end
@@ -373,7 +441,7 @@ module escalation (
       any_stamp <= offer_stamp[scan_home];
       any_saturated <= scan_saturated;
     end
-    if (scan_home == 3'd7) begin
+    if (scan_home == 3'd7 && !scan_restart) begin
       if (take_open) begin
         pick_home <= scan_home;
         pick_source <= offer_source[scan_home];
@@ -395,8 +463,9 @@ module escalation (
   // checked one cycle late, so a new pick waits one cycle, and a pick whose source is no longer starved on that home
   // is dropped with its offer.
   always_ff @(posedge clk) begin
-    pick_new <= scan_home == 3'd7;
-    pick_ready <= escalation_enable && starved[pick_source] && !reservation_valid[pick_source] &&
+    pick_new <= scan_home == 3'd7 && !scan_restart;
+    pick_ready <= escalation_enable && starved[pick_source] && !(event_clear && event_source == pick_source) &&
+                  !(admit_normal && request_source == pick_source) && !reservation_valid[pick_source] &&
                   !releasing[pick_source] && rejected_home[pick_source] == pick_home;
   end
 
