@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/calella.toml
 
 # the checks that every landing runs, in two lanes side by side: the function checks, and the flow through global
 # placement; the three checks of the placed database then run side by side too
-CI_FUNCTION_STEPS := ci-function ci-xcheck
+CI_FUNCTION_STEPS := ci-function ci-xcheck rates-cases
 CI_FLOW_STEPS := gplace ci-placed
 
 .PHONY: ci ci-placed ci-function ci-xcheck ci-gplace ci-early ci-floorplan check-gplace-cases
