@@ -89,9 +89,10 @@ Port timing
 
 Every port budget counts from the mean arrival of its clock at the block's registers, not from the edge at the ``clk``
 pin. An input with a delay of 720 ps must therefore be stable 720 ps after the clock reaches the block's registers,
-which at SS aged is 720 + 423 = 1143 ps after the edge at ``clk``. The chip's tree should deliver the clock to the
-adapter's and the homes' port registers at the block's mean arrival, so that both sides see the budgets as stated. The
-Liberty views include the insertion delay in their arcs, so timing with them needs no separate latency.
+which at SS aged, with the mean arrival in the table below, is 720 + 293.5 = 1013.5 ps after the edge at ``clk``. The
+chip's tree should deliver the clock to the adapter's and the homes' port registers at the block's mean arrival, so that
+both sides see the budgets as stated. The Liberty views include the insertion delay in their arcs, so timing with them
+needs no separate latency.
 
 .. list-table::
    :header-rows: 1
@@ -195,16 +196,19 @@ asserted, since each reset enters a two-flop synchronizer on ``clk`` and acts sy
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 12 18 30 40
 
    * - reset
      - minimum length
+     - after the pin falls
      - after the pin rises
    * - ``rst_core_n``
      - 8 ``clk`` cycles
+     - takes effect two or three ``clk`` cycles later
      - released two or three ``clk`` cycles later; ``link_req_ready`` may rise from then on
    * - ``rst_axi_n``
      - 8 ``clk`` cycles, with ``axi_clk_en`` running
+     - takes effect at the first ``axi_clk`` edge after its synchronizer, two to four ``clk`` cycles later
      - released on an ``axi_clk`` edge; the slave accepts transfers again no more than 4 ``axi_clk`` cycles later
 
 At power-up both resets are asserted together for at least 8 ``clk`` cycles with both clocks running, and may be

@@ -253,8 +253,8 @@ retry for a reserved request. Responses have no back-pressure.
 Link response beat
 ------------------
 
-A beat carries record 0 in bits 31:0 and record 1 in bits 63:32. Record 1 may be empty (kind 0), record 0 never is.
-Records leave in the order in which they were queued.
+A beat carries record 0 in bits 31:0 and record 1 in bits 63:32. Record 1 may be empty (kind 0, all bits zero), record 0
+never is. Records leave in the order in which they were queued.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +308,10 @@ checks are made in this order, against the state after every earlier request has
 
 A request that matches a valid reservation of its source for its home skips causes 2 to 5 and is always admitted. It
 uses the entry, the new-request queue slot and the reserved credit that the reservation holds, and is sent with
-``homeN_req_reserved`` high. Causes 2 to 5 count as rejections toward starvation, cause 1 does not. An entry admitted on
-a reservation counts toward its source's and home's occupancy like any other, so a source can hold ``SOURCE_QUOTA``
-entries plus those admitted on reservations and still held. Which free entry a request is given is
+``homeN_req_reserved`` high. A request with an unsupported opcode is rejected with cause 1 even when it matches a
+reservation, which stays for a later request. Causes 2 to 5 count as rejections toward starvation, cause 1 does not. An
+entry admitted on a reservation counts toward its source's and home's occupancy like any other, so a source can hold
+``SOURCE_QUOTA`` entries plus those admitted on reservations and still held. Which free entry a request is given is
 not specified, so a testbench must not predict entry indices. The tracker bank of an entry is its index bits 1:0, and
 two successive allocations use different banks whenever another bank has a free entry and room in its write buffer.
 
@@ -319,15 +320,18 @@ Flow of a request
 
 An admitted request is written to a tracker entry and queued for its home. It is dispatched when the arbiter picks it,
 which needs a credit of home N (shared, or reserved for a reserved request) and a free response slot of home N. The
-arbiter makes one dispatch per cycle over all homes. An entry and its credit are in use until the home's response
-arrives. An accept frees the entry and queues a completion record. A retry increments the entry's retry count and puts
-the entry back in its home's retry queue, to be dispatched again on a shared credit. When the retry count reaches or
-exceeds ``RETRY_LIMIT`` (if not zero) the entry moves to its home's waiting register instead, if that register is
-empty, and is sent next on a reserved credit, which the home must accept. A waiting entry has the first claim on its home's reserved
-credits.
+arbiter makes one dispatch per cycle over all homes, so at most one ``homeN_req_valid`` is high in a cycle. An entry and
+its credit are in use until the home's response arrives. An accept frees the entry and queues a completion record. An
+admitted request's new-request queue place is free again for every request taken at or after the edge at which its home
+takes it, and its entry, with its count toward its source and home, for every request taken at or after the edge at
+which its completion record is taken at the link port. A request taken earlier may find them held or free. A retry
+increments the entry's retry count and puts the entry back in its home's retry queue, to be dispatched again on a shared
+credit. When the retry count reaches or exceeds ``RETRY_LIMIT`` (if not zero) the entry moves to its home's waiting
+register instead, if that register is empty, and is sent next on a reserved credit, which the home must accept. A
+waiting entry has the first claim on its home's reserved credits.
 
-Uncontended, a request taken at a rising edge (cycle 0) is presented as ``homeN_req_valid`` five cycles later, at the
-latest seven. The block sustains one dispatch per cycle and three admitted requests in four cycles while homes retry a
+Uncontended, a request is taken by home N at the fifth rising edge after its link handshake edge, at the latest the
+seventh. The block sustains one dispatch per cycle and three admitted requests in four cycles while homes retry a
 quarter of dispatches.
 
 Throttling and escalation
@@ -368,11 +372,11 @@ Register map
 ------------
 
 Registers are 32 bits wide at 4-byte aligned addresses, and address bits 1:0 are ignored. Byte strobes are honoured.
-Addresses not listed read as zero and ignore writes. Every response is OKAY. The slave serves one write and one read at
-a time, and a master waits for each response, whose latency is not fixed. Configuration registers are in the AXI4-Lite
-domain and keep their values across a core reset. The core uses a written value from the cycle of the write response
-at the latest. Counters are in the core domain, wrap at 2^32, and clear on a core reset. While the core is in reset,
-counters and ``HOME_CREDITS`` read as zero.
+Addresses not listed read as zero and ignore writes, and so do the bits outside a register's listed field. Every
+response is OKAY. The slave serves one write and one read at a time, and a master waits for each response, whose latency
+is not fixed. Configuration registers are in the AXI4-Lite domain and keep their values across a core reset. The core
+uses a written value from the cycle of the write response at the latest. Counters are in the core domain, wrap at 2^32,
+and clear on a core reset. While the core is in reset, counters and ``HOME_CREDITS`` read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +475,7 @@ counters and ``HOME_CREDITS`` read as zero.
      - ``HOME_CREDITS[N]``
      - RO
      - 0
-     - bits 6:0 shared credits held, bits 11:8 reserved credits held
+     - bits 6:0 shared credits held, bits 11:8 reserved credits held, less those taken by reservations
 
 ``LATENCY_MAX`` holds the largest request latency since the core reset. A request's latency is the number of ``clk``
 edges from the edge at which its link handshake completes to the edge at which the home accept for it is taken at the
@@ -479,8 +483,8 @@ pins, counted modulo 2^16, so a request held for more than 65,535 cycles counts 
 from its handshake to its final accept. An accept is included at the latest once the responses queued before it have
 been handled. An AXI4-Lite reset alone leaves the register unchanged.
 
-A counter read returns the count at one core edge inside the read's ``axi_clk`` cycle. Every event in the core domain is
-counted once, whichever core edge it falls on.
+A counter read returns the count at one core edge from two edges before the read address is taken to the edge at which
+the read data is taken. Every event in the core domain is counted once, whichever core edge it falls on.
 
 Clocks and resets
 -----------------
@@ -505,11 +509,12 @@ from the same divider, so both sides agree on which core edges are ``axi_clk`` e
      - the AXI4-Lite slave and the configuration registers
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low
 
-Each reset is synchronized on ``clk`` by two flops and acts synchronously, so it takes effect two or three ``clk``
-cycles after the pin falls and is released two or three cycles after the pin rises. ``rst_axi_n`` is released into the
-AXI4-Lite domain on an ``axi_clk`` edge, and the slave accepts transfers again no more than 4 ``axi_clk`` cycles
-after the pin rises. ``rst_core_n`` also resets the adapter's and the homes' interfaces of this link
-slice. A request or beat that was in flight when either reset acted is lost.
+Each reset is synchronized on ``clk`` by two flops and acts synchronously. ``rst_core_n`` takes effect two or three
+``clk`` cycles after the pin falls and is released two or three cycles after the pin rises. ``rst_axi_n`` takes effect
+at the first ``axi_clk`` edge after its synchronizer, two to four ``clk`` cycles after the pin falls, and is released
+into the AXI4-Lite domain on an ``axi_clk`` edge. The slave accepts transfers again no more than 4 ``axi_clk`` cycles
+after the pin rises. ``rst_core_n`` also resets the adapter's and the homes' interfaces of this link slice. A request or
+beat that was in flight when either reset acted is lost.
 
 A core reset alone leaves the configuration registers and any AXI4-Lite transfer in progress untouched. An AXI4-Lite
 reset alone returns the configuration registers to their reset values, which the core uses from the next cycle, and
@@ -547,7 +552,8 @@ Where requests meet
      - the order is free
    * - a completion and a reject record queued in one cycle
      - the order is free
-   * - an AXI4-Lite write and read in the same cycle
-     - the write is served first
+   * - an AXI4-Lite write and a read of the same register
+     - a read whose address is taken at or after the edge at which the write's address and data are both taken returns
+       the written value
    * - a counter read and a counted event in the same cycle
      - the read may or may not include the event
