@@ -73,7 +73,9 @@
       "+test=bank_conflict",
       "+test=starvation",
       "+test=capacity",
-      "+test=contention"
+      "+test=contention",
+      "+test=starved_order +seed=7",
+      "+test=reservation_use +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,8 @@ The plan was reviewed by reading, against the requirements, by reviewers who had
 fault shown with a concrete failing case. The fix is in the plan or the Interface page, and the covering column names
 the test or run that must show it closed. R1 to R12 came from the review, and R13 to R16 from a second reading of the
 plan. R17 to R22 were found later, by the testbench and the protocol models, and each changed the architecture as its
-fix says. C1 to C12 are the failing cases of run r05, the first routed pass, that changed the back end: a new clock
+fix says. R23 and R24 were found after RTL freeze by cases driven at the ports, and each changed the RTL (the plan's
+RTL freeze section). C1 to C12 are the failing cases of run r05, the first routed pass, that changed the back end: a new clock
 tree (trunk, H-tree, taps, and leaf buffers and cloned clock gates as leaf drivers), the power grid, the ECO stage and
 CI. Run r07, the closure run on the new tree, decides those still open. D1 to D7 came from a reading of the changed
 clock distribution and scan order on r07's first tree, measured on its tree-stage database, and D8 to D11 from a
@@ -13,7 +14,8 @@ reading of r09's changes to the grid, the tree ends, the AXI clock and the ingre
 
 Testbench runs are named by their ``+test`` plusarg. The status column gives the result of the sign-off bench run on
 the RTL of commit a94c515 with the testbench of commit 844188a, in which all 12 runs passed, and of the runs recorded in
-runs/. That bench is built without
+runs/. R23 and R24 give the bench runs of the RTL of commit 67193cc with the testbench that added their runs, in which
+all 14 passed. That bench is built without
 Verilator's ``--assert``, so the RTL assertions named here were checked in a separate build, which the Microarchitecture
 page describes. Model variants are those of ``make model`` in the Protocol models page, where every variant stops on its
 error.
@@ -195,10 +197,11 @@ error.
        younger, lower-numbered source took the reservation, while the interface promised that the oldest source stays
        the oldest.
      - moderate
-     - The interface counts waiting ages of 2^15 cycles or more as equal, the lower source number first, since 16-bit
-       stamps cannot order them further.
+     - The interface counts waiting ages of 2^15 cycles or more as equal, the lower source number first. The stamps
+       are 16 bits wide, although the record memory has room for 12 more.
      - ``starvation``, its age-order case
-     - passes
+     - passes against the interface's rule. The requirement that the oldest starved source goes first is not met for
+       two sources that have both waited 2^15 cycles (36.4 us) or more, which the README lists as open.
    * - R20
      - Every allocation wrote a stamp into the age tables, and nothing read it, so the stamp path served no function.
      - moderate
@@ -226,6 +229,30 @@ error.
        of that cycle is rejected for its full queue, and a later one is admitted on the reservation
      - passes. The run failed until its check was changed to the settled rule, since it had expected the link request
        to take the place.
+   * - R23
+     - Two or more sources starved at a home without a reserved credit, then one credit granted there: the sweep
+       counted a record only if the home's credit was free when it was read, so a credit that freed partway through
+       a sweep left out the sources read before it, and a younger, higher-numbered source took the reservation.
+     - serious
+     - A home publishes no offer from a sweep during which its credit was not free in some cycle, and a drop, a
+       threshold or enable change, or a commit that leaves its home a free credit clears every offer. The home scan
+       tests the credits and slots of the cycle before its round.
+     - ``starved_order``, with 2 to 6 sources starved 1 to 40 cycles apart at home 0 and its credit freed at every
+       read of the sweep, and pairs at homes 1 to 7 whose ages both passed 2^15 cycles
+     - passes. On the RTL before the change it failed with 29 of 94 picks at home 0 going to a younger source and 6
+       of the 7 pairs to the higher source number. No run frees two homes' credits in one round of the home scan.
+   * - R24
+     - A source that had just used its reservation was given a second one from the same starvation: its count was
+       cleared one cycle after the use, and a pick that a sweep had formed before the use passed the commit check in
+       that cycle.
+     - serious
+     - The commit check and the sweep treat a source with a count clear pending, or admitted normally in the checked
+       cycle, as not starved.
+     - ``reservation_use``, with the use 0 to 130 cycles after each reservation and the next request back to back, 7
+       cycles later, or after 100 quiet cycles
+     - passes. On the RTL before the change it failed at one delay in each of the last two phases (7 errors). A
+       request back to back with the use cannot show the fault at the ports, since its own rejection starts a new
+       starvation.
    * - C1
      - Clock insertion delay. The tree builder's leaf trees and the delay chains that balanced them put the mean
        register clock arrival at 422.9 ps at SS aged, where the plan allows about 300 ps. The aged late and early

@@ -188,22 +188,36 @@ decision off the 64 sources. A window that ends in the cycle of a use starts a r
 so the use wins.
 
 The sweep reads one record a cycle in source order, except in cycles in which a stamp is written, and the record is
-registered before it is compared. A source read while it had rejections, that is starved, holds no reservation and whose
-remembered home had a reserved credit free, competes for its home's offer. At the end of each sweep the oldest such
-source of each home becomes that home's offer, replacing the offer of the sweep before.
+registered before it is compared. A source read while it had rejections, that is starved, holds no reservation, has no
+count clear pending, and whose remembered home had a reserved credit free, competes for its home's offer. At the end of
+each sweep the oldest such source of each home becomes that home's offer, replacing the offer of the sweep before.
 
-The offers are compared one home a cycle, so a pick is made every eight cycles. The scan of the homes starts again at
-home 0 in the cycle in which a sweep replaces the offers, and a partly scanned round is dropped, because it would miss
-the new offers of the homes that it had passed. The oldest offer of a home that has a reserved credit free and a free
-new-request queue slot is picked. If no such home has an offer, the oldest offer of a home with a reserved credit free
+An offer must rest on one state of the shared conditions that it tests. A home publishes no offer from a sweep during
+which its reserved credit was not free in some cycle, or a commit was made at that home, because the sources read
+before the change were judged on another state. A credit that frees partway through a sweep would otherwise leave out
+the sources read before it, which are the lower-numbered ones. No home publishes an offer from a sweep during which the
+threshold or the enable changed, a pick was dropped, or a commit left its home with a reserved credit free. After a
+drop or such a commit the next oldest source of that home is unknown, and the other homes' offers could pass it, so
+those offers are cleared as well. The home's credit after a commit is seen in the registered credit state two cycles
+later. A commit that takes a home's last free reserved credit leaves the other homes' offers in place, because no other
+source of that home is eligible then.
+
+The offers are compared one home a cycle, so a pick is made every eight cycles. A round tests the reserved credits and
+queue slots of every home as they stood in the cycle before its first, so a credit or slot that frees partway through
+cannot favour the homes scanned after it. The scan of the homes starts again at home 0 in the cycle in which a sweep
+replaces the offers, after a commit and after offers are cleared, and a partly scanned round is dropped, because it
+could hold an offer that is gone or miss the new offers of the homes that it had passed. The oldest offer of a home
+that has a reserved credit free and a free new-request queue slot is picked. If no such home has an offer, the oldest offer of a home with a reserved credit free
 is picked and waits for its slot, which it then takes in the cycle in which the slot frees, ahead of that cycle's
 admission. A free entry serves every home alike, so the scan does not look at it and only the commit waits for it.
 Otherwise an entry freed halfway through a round would favour the homes scanned after it over an older offer. A pick
 stays until it commits, is dropped or the next pick replaces it. A pick is dropped, with its home's offer, when its
 source is no longer starved, holds a reservation or remembers another home, which it can only after its count was
 cleared. Such an offer comes from a sweep that read the source just before its reservation or its admission. It commits
-in a cycle in which its home still has the credit, entry and slot, and in which the source was still starved without a
-reservation in the cycle before. A new pick cannot commit in its first cycle, because that check is not yet made for it.
+in a cycle in which its home still has the credit, entry and slot, and in which the source was still starved in the
+cycle before, without a reservation, without a normal admission and without a count clear pending. A use or an
+admission clears the count one cycle after it is registered, so without that last term a pick that a sweep formed
+before the use would commit a second reservation from the same starvation. A new pick cannot commit in its first cycle, because that check is not yet made for it.
 The commit takes a reserved credit from ``dispatch``, holds one available entry and one queue slot in ``link_ingress``,
 and sets the source's reservation with expiry ``now + INFLIGHT_WINDOW``.
 
@@ -214,11 +228,13 @@ rank equal the lower source number goes first. The sweep gives this within a hom
 ascending order and keeps the first of equals, and the compare of the offers of two homes adds their source numbers.
 
 The interface gives a starved source that is the oldest eligible one its reservation within 400 cycles. The source
-may have been read by the sweep just before that moment, so it is read again one sweep later, and the offers are
-formed only when that sweep ends, which for source 0 is 63 reads after its read. That is 127 reads. The record and
-sample registers, the eight-cycle scan of the homes and the one-cycle check before a commit add 12 cycles, so
-without stamp writes the reservation is made at most 139 cycles after the moment. The hold testbench described
-under `Capacity`_ measured 130 to 134 cycles from the accept that made room.
+may have been read by the sweep just before that moment, or the sweep under way may publish no offer for its home, so
+it is read again one sweep later, and the offers are formed only when that sweep ends, which for source 0 is 63 reads
+after its read. That is 127 reads. A commit or drop that clears the offers in the meantime leaves no pick until the
+next sweep ends, so it adds no sweep. The record and sample registers, the eight-cycle scan of the homes and the
+one-cycle check before a commit add 12 cycles, so without stamp writes the reservation is made at most 139 cycles after
+the moment. With ``+verbose`` the 14 bench runs of commit 67193cc saw 120 reservations, the latest 149 cycles after
+the moment at the pins, counted to the end of the counter read that showed it (``starved_order``).
 
 Every first-rejection stamp written in between stops the sweep for one cycle. Each of the 63 other sources can
 write one stamp, and after that a source writes a stamp only after an admission has cleared its count, so with one
@@ -552,7 +568,9 @@ Exact windows.
 Oldest pick.
    The comparison of 64 ages is spread over a 64-cycle sweep, one age a cycle, with the best source of each home kept,
    and the eight offers are compared over eight cycles. A pick therefore rests on ages and credit state of up to about
-   72 cycles ago, and every pick is checked again against the present state before it commits. A home whose queue is
+   72 cycles ago, and every pick is checked again against the present state before it commits. An offer or pick is
+   never formed from a mix of two states of the shared credits, slots, threshold or enable, because a mix can
+   favour a younger source over one that was eligible in every cycle that the younger one was. A home whose queue is
    full in every cycle but the one after a dispatch would never be picked if the slot had to be free at the pick, so a
    home with a credit but no slot is picked only when no home has both, and its pick then waits for the slot.
 

@@ -528,6 +528,15 @@ Changes after freeze:
        the outputs are unchanged.
      - Sign-off of run r07, setup at SS in ``func``: the worst endpoint was the slot's clock-gate enable at -40.5 ps,
        through the admission decision (20 levels from ``entry_header[10]``).
+   * - 67193cc
+     - ``escalation``: a home's offer comes only from a sweep during which its reserved credit stayed free and no commit
+       was made at it, and every offer is cleared after a drop, a threshold or enable change, or a commit that leaves
+       its home with a reserved credit free. The home scan tests the credits and slots of the cycle before its round.
+       The commit check and the sweep treat a source whose count clear is pending, or that is admitted normally in the
+       checked cycle, as not starved.
+     - Testbench runs at the ports (design review R23 and R24): a reserved credit that freed partway through a sweep
+       gave the reservation to a younger, higher-numbered source, and a source that had just used its reservation was
+       given a second one from the same starvation.
 
 Floorplan
 ---------

@@ -640,6 +640,8 @@ module calella_tb;
         test_free_churn();
       end
       "contention": test_capacity(1);
+      "starved_order": test_starved_order();
+      "reservation_use": test_reservation_use();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -1790,3 +1790,277 @@
     check_counters("reserved stack");
     check_home_credits("reserved stack");
   endtask
+
+  // pairs of sources starve at homes 1 to 7 without a reserved credit and wait until both ages are saturated, then
+  // the lower source of each pair goes first. two to six sources then starve at home 0, whose only reserved credit
+  // comes back at each read of the sweep in turn, and the oldest must win. ages mostly rise with the source number,
+  // since a pick from the reads after the credit alone would favour a younger source.
+  task automatic test_starved_order();
+    int home;
+    int serial;
+    int credits;
+    int picks;
+    int misses;
+    int low[HOMES];
+    int high[HOMES];
+    longint made;
+    longint since;
+    longint start;
+    logic [31:0] value;
+    watchdog_cycles = now + 100000;
+    home = 0;
+    foreach (homes[h]) begin
+      homes[h].latency = 3;
+      homes[h].shared_total = 16;
+      homes[h].reserved_total = 0;
+    end
+    homes[home].hold_responses = 1;
+    bring_up();
+    configure(REG_SOURCE_QUOTA, 0);
+    configure(REG_STARVE_THRESHOLD, 1);
+    configure(REG_INFLIGHT_WINDOW, 1000);
+    configure(REG_CONTROL, 1);
+    read_counter(COUNT_RESERVED, value);
+    made = value;
+
+    // older source of each pair, the lower one at odd homes
+    for (int h = 1; h < HOMES; h++) begin
+      low[h] = h - 1;
+      high[h] = SOURCES - h;
+      send_expect(h % 2 == 1 ? low[h] : high[h], h, CAUSE_SOURCE_QUOTA, 0, serial);
+    end
+    wait_outcome(serial, "older sources of the pairs");
+    start = now;
+    for (int h = 1; h < HOMES; h++) begin
+      step(int'(start + 1000 * h - now));
+      send_expect(h % 2 == 1 ? high[h] : low[h], h, CAUSE_SOURCE_QUOTA, 0, serial);
+      wait_outcome(serial, $sformatf("younger source of the pair at home %0d", h));
+    end
+    start = now;
+    while (now < start + 40000)
+      step(1000);
+
+    // saturated pairs, one home at a time
+    credits = 0;
+    for (int h = 1; h < HOMES; h++) begin
+      int sent[$];
+      int winner;
+      int later;
+      string what;
+      what = $sformatf("saturated pair at home %0d", h);
+      step((credits * 37) % 64);
+      credits++;
+      homes[h].grant(0, 1);
+      since = now;
+      made++;
+      wait_reservation(made, since, what);
+      send_expect(high[h], h, CAUSE_SOURCE_QUOTA, 0, serial);
+      sent.push_back(serial);
+      send_expect(low[h], h, EXPECT_ADMITTED, 1, serial);
+      sent.push_back(serial);
+      wait_decided(sent, winner, what);
+      if (winner != low[h])
+        report_error($sformatf("%s: source %0d took the reservation, the lower source %0d goes first", what, winner,
+                               low[h]));
+      foreach (sent[i])
+        wait_outcome(sent[i], what);
+      later = winner == high[h] ? low[h] : high[h];
+      made++;
+      wait_reservation(made, now, $sformatf("%s: source %0d", what, later));
+      send_expect(later, h, EXPECT_ADMITTED, 1, serial);
+      wait_outcome(serial, $sformatf("%s: source %0d", what, later));
+    end
+
+    picks = 0;
+    misses = 0;
+    for (int round = 0; round < 24; round++) begin
+      int sources[$];
+      int count;
+
+      // two to six sources, oldest first
+      count = 2 + round % 5;
+      sources.push_back($urandom % 8);
+      while (sources.size() < count) begin
+        int source;
+        source = 8 + $urandom % 56;
+        if (!contains(sources, source))
+          sources.push_back(source);
+      end
+      sources.sort();
+      if (round % 4 == 3)
+        sources.shuffle();
+      foreach (sources[i]) begin
+        if (i > 0)
+          step(1 + $urandom % 40);
+        send_expect(sources[i], home, CAUSE_SOURCE_QUOTA, 0, serial);
+      end
+      wait_outcome(serial, $sformatf("round %0d: sources starving", round));
+      if (verbose)
+        $display("starved order round %0d: sources %p, oldest first", round, sources);
+
+      // one credit at a time, each taken by the oldest source left
+      while (sources.size() > 0) begin
+        int sent[$];
+        int younger[$];
+        int winner;
+        int position;
+        string what;
+        what = $sformatf("round %0d: oldest of %0d sources", round, sources.size());
+        step((credits * 37) % 64);
+        credits++;
+        if (homes[home].reserved_total == 0)
+          homes[home].grant(0, 1);
+        else
+          homes[home].pass_responses = 1;
+        since = now;
+        made++;
+        wait_reservation(made, since, what);
+
+        // younger sources in any order, then the oldest
+        younger = sources;
+        void'(younger.pop_front());
+        younger.shuffle();
+        foreach (younger[i]) begin
+          send_expect(younger[i], home, CAUSE_SOURCE_QUOTA, 0, serial);
+          sent.push_back(serial);
+        end
+        send_expect(sources[0], home, EXPECT_ADMITTED, 1, serial);
+        sent.push_back(serial);
+        wait_decided(sent, winner, what);
+        picks++;
+        if (winner != sources[0]) begin
+          misses++;
+          report_error($sformatf("%s: source %0d took the reservation, source %0d is the oldest starved", what,
+                                 winner, sources[0]));
+        end
+
+        // the source that took it leaves, so a miss does not upset the later picks
+        position = 0;
+        foreach (sources[i])
+          if (sources[i] == winner)
+            position = i;
+        sources.delete(position);
+      end
+    end
+    $display("starved order: %0d of %0d reservations at home %0d went to another source than the oldest", misses,
+             picks, home);
+
+    homes[home].hold_responses = 0;
+    drain("starved order");
+    wait_reservations();
+    check_counters("starved order");
+    check_home_credits("starved order");
+  endtask
+
+  // a used reservation ends the starvation, so the source gets no second one until it is rejected again. the use
+  // falls 0 to 130 cycles after each reservation, so it meets every read of the sweep. the next request follows back
+  // to back, then seven cycles later, and in the last phase the use is followed by a quiet wait.
+  task automatic test_reservation_use();
+    int home;
+    int park;
+    int source;
+    int serial;
+    int first;
+    int limit;
+    longint made;
+    longint since;
+    logic [31:0] value;
+    watchdog_cycles = now + 200000;
+    home = 3;
+    park = 6;
+    source = 4;
+    foreach (homes[h]) begin
+      homes[h].latency = 3;
+      homes[h].shared_total = 16;
+      homes[h].reserved_total = 1;
+    end
+    homes[home].reserved_total = MAX_RESERVED_CREDITS;
+    homes[park].hold_responses = 1;
+    bring_up();
+    configure(REG_SOURCE_QUOTA, 1);
+    configure(REG_STARVE_THRESHOLD, 1);
+    configure(REG_INFLIGHT_WINDOW, 256);
+    configure(REG_CONTROL, 1);
+
+    // one entry held at another home keeps the source at its quota
+    send_expect(source, park, EXPECT_ADMITTED, 0, serial);
+    limit = 100;
+    while (homes[park].outstanding() == 0 && limit > 0) begin
+      step();
+      limit--;
+    end
+    if (limit == 0)
+      report_error("reservation use: request to the parking home not dispatched");
+    read_counter(COUNT_RESERVED, value);
+    made = value;
+    send_expect(source, home, CAUSE_SOURCE_QUOTA, 0, serial);
+    wait_outcome(serial, "reservation use: first rejection");
+
+    for (int phase = 0; phase < 3; phase++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int delay = 0; delay <= 130; delay++) begin
+        string what;
+        what = $sformatf("reservation use phase %0d delay %0d", phase, delay);
+        made++;
+
+        // reads back to back, so the delay counts from within one read of the reservation
+        since = now;
+        do
+          read_counter(COUNT_RESERVED, value);
+        while (longint'(value) < made && now < since + RESERVATION_BOUND);
+        if (longint'(value) != made)
+          report_error($sformatf("%s: %0d reservations made %0d cycles after the rejection, %0d expected", what,
+                                 value, now - since, made));
+        step(delay);
+        send_expect(source, home, EXPECT_ADMITTED, 1, first);
+        case (phase)
+          0: send_expect(source, home, CAUSE_SOURCE_QUOTA, 0, serial);
+          1: begin
+            wait_taken(first);
+            step(6);
+            send_expect(source, home, CAUSE_SOURCE_QUOTA, 0, serial);
+          end
+          default: begin
+            wait_outcome(first, what);
+            step(100);
+            read_counter(COUNT_RESERVED, value);
+            if (longint'(value) != made)
+              report_error($sformatf("%s: %0d reservations made with no rejection since the use, %0d expected",
+                                     what, value, made));
+            send_expect(source, home, CAUSE_SOURCE_QUOTA, 0, serial);
+          end
+        endcase
+        wait_outcome(serial, what);
+        wait_outcome(first, what);
+      end
+      $display("reservation use: phase %0d, delays 0 to 130, %0d errors", phase, errors - errors_before);
+    end
+
+    homes[park].hold_responses = 0;
+    drain("reservation use");
+    wait_reservations();
+    check_counters("reservation use");
+    check_home_credits("reservation use");
+  endtask
+
+  // wait until each request is rejected or sent to its home, and give the source of the one sent
+  task automatic wait_decided(int serials[$], output int admitted, input string what);
+    int limit;
+    bit open;
+    admitted = -1;
+    limit = 400;
+    do begin
+      open = 0;
+      foreach (serials[i])
+        if (scoreboard.requests.exists(serials[i]) && scoreboard.requests[serials[i]].state != REQUEST_SENT)
+          admitted = scoreboard.requests[serials[i]].source;
+        else if (in_flight(serials[i]))
+          open = 1;
+      if (open)
+        step();
+      limit--;
+    end while (open && limit > 0);
+    if (open)
+      report_error($sformatf("%s: requests neither rejected nor sent to their home", what));
+  endtask
