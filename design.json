@@ -73,9 +73,7 @@
       "+test=bank_conflict",
       "+test=starvation",
       "+test=capacity",
-      "+test=contention",
-      "+test=starved_order +seed=7",
-      "+test=reservation_use +seed=8"
+      "+test=contention"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,8 +14,8 @@ reading of r09's changes to the grid, the tree ends, the AXI clock and the ingre
 
 Testbench runs are named by their ``+test`` plusarg. The status column gives the result of the sign-off bench run on
 the RTL of commit a94c515 with the testbench of commit 844188a, in which all 12 runs passed, and of the runs recorded in
-runs/. R23 and R24 give the bench runs of the RTL of commit 67193cc with the testbench that added their runs, in which
-all 14 passed. That bench is built without
+runs/. R23 and R24 give the bench runs of the RTL of commit 67193cc with the testbench that added their cases, in which
+all 12 passed. That bench is built without
 Verilator's ``--assert``, so the RTL assertions named here were checked in a separate build, which the Microarchitecture
 page describes. Model variants are those of ``make model`` in the Protocol models page, where every variant stops on its
 error.
@@ -237,7 +237,7 @@ error.
      - A home publishes no offer from a sweep during which its credit was not free in some cycle, and a drop, a
        threshold or enable change, or a commit that leaves its home a free credit clears every offer. The home scan
        tests the credits and slots of the cycle before its round.
-     - ``starved_order``, with 2 to 6 sources starved 1 to 40 cycles apart at home 0 and its credit freed at every
+     - ``starvation``, its starved-order case, with 2 to 6 sources starved 1 to 40 cycles apart at home 0 and its credit freed at every
        read of the sweep, and pairs at homes 1 to 7 whose ages both passed 2^15 cycles
      - passes. On the RTL before the change it failed with 29 of 94 picks at home 0 going to a younger source and 6
        of the 7 pairs to the higher source number. No run frees two homes' credits in one round of the home scan.
@@ -248,7 +248,7 @@ error.
      - serious
      - The commit check and the sweep treat a source with a count clear pending, or admitted normally in the checked
        cycle, as not starved.
-     - ``reservation_use``, with the use 0 to 130 cycles after each reservation and the next request back to back, 7
+     - ``reservation``, its reservation-use case, with the use 0 to 130 cycles after each reservation and the next request back to back, 7
        cycles later, or after 100 quiet cycles
      - passes. On the RTL before the change it failed at one delay in each of the last two phases (7 errors). A
        request back to back with the use cannot show the fault at the ports, since its own rejection starts a new

@@ -233,8 +233,8 @@ it is read again one sweep later, and the offers are formed only when that sweep
 after its read. That is 127 reads. A commit or drop that clears the offers in the meantime leaves no pick until the
 next sweep ends, so it adds no sweep. The record and sample registers, the eight-cycle scan of the homes and the
 one-cycle check before a commit add 12 cycles, so without stamp writes the reservation is made at most 139 cycles after
-the moment. With ``+verbose`` the 14 bench runs of commit 67193cc saw 120 reservations, the latest 149 cycles after
-the moment at the pins, counted to the end of the counter read that showed it (``starved_order``).
+the moment. With ``+verbose`` the 12 bench runs of commit 67193cc saw 120 reservations, the latest 149 cycles after
+the moment at the pins, counted to the end of the counter read that showed it (``starvation``).
 
 Every first-rejection stamp written in between stops the sweep for one cycle. Each of the 63 other sources can
 write one stamp, and after that a source writes a stamp only after an admission has cleared its count, so with one

@@ -613,7 +613,11 @@ module calella_tb;
       "reset_core": test_resets(1, 0);
       "reset_axi": test_resets(0, 1);
       "reset_both": test_resets(1, 1);
-      "reservation": test_reservation();
+      "reservation": begin
+        test_reservation();
+        next_test();
+        test_reservation_use();
+      end
       "window_race": test_window_race();
       "waiting": begin
         test_waiting();
@@ -633,6 +637,8 @@ module calella_tb;
         test_age_order();
         next_test();
         test_saturation_race();
+        next_test();
+        test_starved_order();
       end
       "capacity": begin
         test_capacity(0);
