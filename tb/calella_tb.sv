@@ -643,6 +643,8 @@ module calella_tb;
       "capacity": begin
         test_capacity(0);
         next_test();
+        test_age_across_homes();
+        next_test();
         test_free_churn();
       end
       "contention": test_capacity(1);

@@ -1242,6 +1242,102 @@
     check_home_credits("capacity");
   endtask
 
+  // one entry frees while starved sources of two homes wait, each home with a reserved credit free. the older source
+  // takes it, first at the higher home with the higher number, then at the lower home with the higher number, so
+  // neither the home order nor the source number alone gives the right pick
+  task automatic test_age_across_homes();
+    int serial;
+    int depth;
+    int filler;
+    int target[HOMES];
+    int held;
+    longint since;
+    logic [31:0] baseline;
+    watchdog_cycles = now + 40000;
+    foreach (homes[h]) begin
+      homes[h].latency = 2;
+      homes[h].shared_total = RESPONSE_SLOTS;
+      homes[h].reserved_total = 1;
+    end
+
+    // parked entries keep a free queue place at homes 0 and 1
+    for (int h = 0; h < 2; h++) begin
+      homes[h].reserved_total = 0;
+      homes[h].retry_mode = RETRY_COUNT;
+      homes[h].retry_budget = 1;
+    end
+    bring_up();
+    depth = queue_depth(registers.entries);
+    configure(REG_CONTROL, 0);
+    configure(REG_RETRY_LIMIT, 1);
+    configure(REG_STARVE_THRESHOLD, 1);
+    configure(REG_INFLIGHT_WINDOW, 4000);
+    for (int h = 0; h < 2; h++)
+      send_expect(h, h, EXPECT_ADMITTED, 0, serial);
+    while (homes[0].retries_sent == 0 || homes[1].retries_sent == 0)
+      step();
+    step(20);
+    foreach (homes[h])
+      homes[h].hold_responses = 1;
+
+    // every entry held, homes 0 and 1 one place short of a full queue
+    filler = 0;
+    held = 2;
+    foreach (target[h])
+      target[h] = RESPONSE_SLOTS + depth - (h < 2 ? 1 : 0);
+    fill(target, held, registers.entries - 2, filler);
+
+    // source 61 starves on home 1, and source 59 on home 0 later
+    configure(REG_SOURCE_QUOTA, 0);
+    send_expect(61, 1, CAUSE_SOURCE_QUOTA, -1, serial);
+    wait_outcome(serial, "older source starving on home 1");
+    step(200);
+    send_expect(59, 0, CAUSE_SOURCE_QUOTA, -1, serial);
+    wait_outcome(serial, "younger source starving on home 0");
+    configure(REG_SOURCE_QUOTA, 32);
+    fill(target, held, registers.entries, filler);
+    if (scoreboard.outstanding() != registers.entries)
+      report_error($sformatf("age across homes: %0d requests held, %0d entries built", scoreboard.outstanding(),
+                             registers.entries));
+
+    // the waiting entries take one reserved credit each and leave one free
+    homes[0].grant(0, 2);
+    homes[1].grant(0, 2);
+    step(20);
+    read_counter(COUNT_RESERVED, baseline);
+    configure(REG_CONTROL, 1);
+    step(300);
+    wait_counter(COUNT_RESERVED, baseline, "age across homes: reservation with no entry free");
+
+    // the older source at the higher home
+    release_one(4, since);
+    wait_reservation(baseline + 1, since, "older source at home 1");
+    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source with the lower number at home 0");
+    send_expect(61, 1, EXPECT_ADMITTED, 1, serial);
+    step(40);
+
+    // source 59 is now the older, at the lower home, and source 1 starves on home 4, whose queue place freed
+    send_expect(1, 4, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source starving on home 4");
+    step(300);
+    wait_counter(COUNT_RESERVED, baseline + 1, "age across homes: second reservation with no entry free");
+    release_one(5, since);
+    wait_reservation(baseline + 2, since, "older source at home 0");
+    send_expect(1, 4, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source with the lower number at home 4");
+    send_expect(59, 0, EXPECT_ADMITTED, 1, serial);
+    step(40);
+
+    configure(REG_INFLIGHT_WINDOW, 300);
+    foreach (homes[h])
+      homes[h].hold_responses = 0;
+    drain("age across homes");
+    wait_reservations();
+    check_counters("age across homes");
+    check_home_credits("age across homes");
+  endtask
+
   // requests to the homes in turn, each up to its target, until the block holds the given number
   task automatic fill(inout int target[HOMES], inout int held, input int total, inout int filler);
     int serial;
