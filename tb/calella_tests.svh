@@ -1242,9 +1242,11 @@
     check_home_credits("capacity");
   endtask
 
-  // one entry frees while starved sources of two homes wait, each home with a reserved credit free. the older source
-  // takes it, first at the higher home with the higher number, then at the lower home with the higher number, so
-  // neither the home order nor the source number alone gives the right pick
+  // one entry frees while starved sources of two homes wait, each home with a reserved credit free, and the older
+  // source takes it. home 2 loses to home 1 and then wins against home 0, the winner having the higher number first
+  // and the lower number second, so neither the home order nor the source number gives the pick. the second loser
+  // was first rejected before the first winner, so an offer stamp of home 2 that is never written cannot rank right
+  // in both rounds, whatever its value.
   task automatic test_age_across_homes();
     int serial;
     int depth;
@@ -1260,8 +1262,8 @@
       homes[h].reserved_total = 1;
     end
 
-    // parked entries keep a free queue place at homes 0 and 1
-    for (int h = 0; h < 2; h++) begin
+    // parked entries keep a free queue place at homes 0 to 2
+    for (int h = 0; h < 3; h++) begin
       homes[h].reserved_total = 0;
       homes[h].retry_mode = RETRY_COUNT;
       homes[h].retry_budget = 1;
@@ -1270,30 +1272,32 @@
     depth = queue_depth(registers.entries);
     configure(REG_CONTROL, 0);
     configure(REG_RETRY_LIMIT, 1);
-    configure(REG_STARVE_THRESHOLD, 1);
+    configure(REG_STARVE_THRESHOLD, 2);
     configure(REG_INFLIGHT_WINDOW, 4000);
-    for (int h = 0; h < 2; h++)
+    for (int h = 0; h < 3; h++)
       send_expect(h, h, EXPECT_ADMITTED, 0, serial);
-    while (homes[0].retries_sent == 0 || homes[1].retries_sent == 0)
+    while (homes[0].retries_sent == 0 || homes[1].retries_sent == 0 || homes[2].retries_sent == 0)
       step();
     step(20);
     foreach (homes[h])
       homes[h].hold_responses = 1;
 
-    // every entry held, homes 0 and 1 one place short of a full queue
+    // every entry held, homes 0 to 2 one place short of a full queue
     filler = 0;
-    held = 2;
+    held = 3;
     foreach (target[h])
-      target[h] = RESPONSE_SLOTS + depth - (h < 2 ? 1 : 0);
+      target[h] = RESPONSE_SLOTS + depth - (h < 3 ? 1 : 0);
     fill(target, held, registers.entries - 2, filler);
 
-    // source 61 starves on home 1, and source 59 on home 0 later
+    // sources 0 and 59 take their first rejection, and later 61 and then 1 starve
     configure(REG_SOURCE_QUOTA, 0);
-    send_expect(61, 1, CAUSE_SOURCE_QUOTA, -1, serial);
-    wait_outcome(serial, "older source starving on home 1");
+    starve_once(0, 2);
     step(200);
-    send_expect(59, 0, CAUSE_SOURCE_QUOTA, -1, serial);
-    wait_outcome(serial, "younger source starving on home 0");
+    starve_once(59, 0);
+    step(200);
+    starve(61, 1);
+    step(200);
+    starve(1, 2);
     configure(REG_SOURCE_QUOTA, 32);
     fill(target, held, registers.entries, filler);
     if (scoreboard.outstanding() != registers.entries)
@@ -1301,32 +1305,37 @@
                              registers.entries));
 
     // the waiting entries take one reserved credit each and leave one free
-    homes[0].grant(0, 2);
-    homes[1].grant(0, 2);
+    for (int h = 0; h < 3; h++)
+      homes[h].grant(0, 2);
     step(20);
     read_counter(COUNT_RESERVED, baseline);
     configure(REG_CONTROL, 1);
     step(300);
     wait_counter(COUNT_RESERVED, baseline, "age across homes: reservation with no entry free");
 
-    // the older source at the higher home
+    // the older source at the lower home, against home 2
     release_one(4, since);
     wait_reservation(baseline + 1, since, "older source at home 1");
-    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
-    wait_outcome(serial, "younger source with the lower number at home 0");
+    send_expect(1, 2, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source with the lower number at home 2");
     send_expect(61, 1, EXPECT_ADMITTED, 1, serial);
+    // the only free entry, so its bank may repeat the allocation before
+    scoreboard.same_bank_allowed[serial] = 1;
     step(40);
 
-    // source 59 is now the older, at the lower home, and source 1 starves on home 4, whose queue place freed
-    send_expect(1, 4, CAUSE_NO_ENTRY, -1, serial);
-    wait_outcome(serial, "younger source starving on home 4");
+    // sources 0 and 59 starve with their first stamps, so home 2 now offers the oldest source
+    send_expect(0, 2, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "oldest source starving on home 2");
+    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source starving on home 0");
     step(300);
     wait_counter(COUNT_RESERVED, baseline + 1, "age across homes: second reservation with no entry free");
     release_one(5, since);
-    wait_reservation(baseline + 2, since, "older source at home 0");
-    send_expect(1, 4, CAUSE_NO_ENTRY, -1, serial);
-    wait_outcome(serial, "younger source with the lower number at home 4");
-    send_expect(59, 0, EXPECT_ADMITTED, 1, serial);
+    wait_reservation(baseline + 2, since, "older source at home 2");
+    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
+    wait_outcome(serial, "younger source with the higher number at home 0");
+    send_expect(0, 2, EXPECT_ADMITTED, 1, serial);
+    scoreboard.same_bank_allowed[serial] = 1;
     step(40);
 
     configure(REG_INFLIGHT_WINDOW, 300);
