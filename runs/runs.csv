@@ -95,3 +95,12 @@ r23,d98193d,route,384,,22346,2385,,238.95x159.30,,-55.4,,,,0,make signoff CLOCK_
 r24,5413398,route,384,,22346,2385,,238.95x159.30,,,,,,,make signoff CLOCK_ISLANDS=1 from synthesis: clock repair on the global routes split 8 nets and sized up 2 leaf buffers; island pass 13 pieces; mending rounds 6 2 1 1 (one jog walking one M5 track a round); about 24 minutes a routing session; signal route stopped by hand in its third iteration (runs/r24.rst)
 r24,5413398,clock islands mend,384,,22346,2385,,238.95x159.30,,,,,,19,trial on r24's fourth round: each net whose jog came back blocked over the span of its jogs and 1 um beyond; 19 violations against other clock nets' access stacks after 8 iterations; stopped (runs/r24.rst)
 r24,5413398,clock islands mend,384,,22346,2385,,238.95x159.30,,,,,,0,trial on r24's fourth round: the last round's access points kept and the router's pin access skipped; 16.5 minutes against 24; no marker; clock_layers PASS (305 nets and none below M6) (runs/r24.rst)
+r25,67193cc,synth,384,104100,22385,899,14117.5,,,,,,,,escalation change (design review R23 and R24); cell area from the floorplan stage without macros
+r25,67193cc,floorplan,384,104100,22385,899,14117.5,238.95x159.30,51.9,,,,,,outline unchanged; 1631.9 um2 added by the scan swap
+r25,67193cc,place,384,,22385,,,238.95x159.30,,3.3,0,-0.9,,,repair at placement; global routes -37.8 ps TNS -2045 ps
+r25,67193cc,cts,384,133540,22385,,,238.95x159.30,,-60.4,-1531,4.9,,not run,arrivals 316.9 / 330.0 / 339.2 ps at SS at the tree stage; 3791 hold buffers (1730 + 2061)
+r25,67193cc,route,384,139356,22385,,,238.95x159.30,,-90.7,,,0,0,global-routing parasitics; 4829 slew and 961 hold buffers; detailed route about 35 minutes
+r25,67193cc,eco,384,,22385,,,238.95x159.30,,10.4,,4.4,,0,SS session: setup -66.4 ps on 313 endpoints to +10.4 ps estimated (6 clock drivers sized up; 4 clock nets split; 196 cells); FF session 365 cells; hold -25.4 to +4.4 ps; full route no marker
+r25,67193cc,eco_split,384,,22385,,,238.95x159.30,,,,,,0,no net to split
+r25,67193cc,eco_vt,384,,22385,,,238.95x159.30,,3.1,,4.4,,0,on eco's extraction setup -15.4 ps on 53 endpoints and 14 pins over 70 ps; 10 swaps to SL; setup +3.1 ps; no pin over; hold +4.4 ps at FF
+r25,67193cc,signoff,384,133882,22385,,19500.7,238.95x159.30,,3.1,0,0.3,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 passed); setup +3.1 ps; hold +0.3 ps; IR 1.66 / 1.52 %; power 94.7 mW; clock_slew FAIL 45.6 ps at clock_axi_root_2/A at SS; clock_layers 1455 pieces (runs/r25.rst)
