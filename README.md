@@ -7,58 +7,57 @@ retry queues, and a source that is refused too often is given a reserved tracker
 Completions and reject records return to the adapter on a 64-bit port, and thresholds, quotas and counters sit behind
 an AXI4-Lite slave. The block is flat, on ASAP7, with 13 SRAM macros, and is closed at 900 MHz at SS with aging derates.
 
-![final design by unit, run r15](runs/r15_final_units.png)
+![final design by unit, run r25](runs/r25_final_units.png)
 
-The picture is run r15's final database (`make unit-picture STAGE=final`): registers coloured by unit (the flat
+The picture is run r25's final database (`make unit-picture STAGE=final`): registers coloured by unit (the flat
 netlist keeps the unit only in register names, so other cells are grey), the SRAM macros (tracker banks in the centre,
 retry queues north and south, age tables east, the reservation record west), the pins on the die edges, and the clock
 trunk, H-tree, taps and the ECO round's split buffers drawn as straight lines from each buffer to the buffers that it
 drives.
 
-**The sign-off passes; one requirement is open, so release 1.0 is not signed off.** Run r15 (`runs/r15.rst`) is run
-r10's routed database (`runs/r10.rst`) taken through the whole ECO round of commit 60c5352, with its new split and
-threshold-swap stages, then fill and final. `make signoff` gave SIGNOFF PASS for `calella` (28 checks passed): setup,
-hold, data transition, the router's check, the static drop, the layout rules, LVS and every clock check of sign-off
-pass, as do `scripts/clock_slew` and the other own checks but one. The project's clock-layer check
-(`scripts/clock_layers`) fails, so the requirement that the clock nets above the leaf drivers lie on M6 and M7 is not
-met; it stands in `signoff/pending` with its figure and cause. Run r18 (`runs/r18.rst`) rebuilt the whole flow from a
-clean checkout of commit cb3f83f with an empty `build/`: every database from synthesis to final is byte for byte
-r15's, and its sign-off gave the same verdict and the same recorded figures.
+**The sign-off passes; two requirements are open, so release 1.0 is not signed off.** Run r25 (`runs/r25.rst`) took
+the RTL of commit 67193cc, which mends two escalation faults (design review R23 and R24, the plan's RTL freeze
+section), through the whole flow from synthesis with the scripts of that commit, and `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `calella` (28 checks passed): setup, hold, data transition, the router's
+check, the static drop, the layout rules, LVS and every clock check of sign-off pass. Two of the project's own checks
+fail, and each stands in `signoff/pending` with its figure and cause: `scripts/clock_slew` reads 45.6 ps at one AXI
+clock root's input at SS against 45 ps, and `scripts/clock_layers` finds 1,455 wire pieces below M6 on the clock nets
+above the leaf drivers. Run r15 (`runs/r15.rst`) is the sign-off of the RTL before commit 67193cc, which passed the
+clock-slew check, and run r18 (`runs/r18.rst`) rebuilt it byte for byte from a clean checkout.
 
 ## Targets and measured results
 
-Figures of the layout come from run r15: run r10's stages from synthesis to routing ran the scripts of commit
-70faf0e, and the ECO round, fill, final and the sign-off (`make signoff SIGNOFF_ARGS=--record`, recorded in
-`runs/signoff.csv`) ran the scripts of commit 60c5352. Run r13 is the same routed database through the ECO round of
-commit 62aeff9, without the split and threshold-swap stages (`runs/r13.rst`), for comparison; run r14
-(`runs/r14.rst`) is r13's round with the swaps alone. Run r18 rebuilt every stage from a clean checkout of commit
-cb3f83f, and its sign-off and own checks gave their figures in the r15 column again (`runs/r18.rst`).
+Figures of the layout come from run r25: `make signoff SIGNOFF_ARGS=--record` from synthesis on the RTL and scripts
+of commit 67193cc, recorded in `runs/signoff.csv` (`runs/r25.rst`). The r15 column is the sign-off of the RTL before
+that commit: run r10's stages from synthesis to routing with the scripts of commit 70faf0e, and the ECO round, fill,
+final and sign-off with those of commit 60c5352 (`runs/r15.rst`); run r18 rebuilt it byte for byte from a clean
+checkout of commit cb3f83f (`runs/r18.rst`).
 
-| target | specification | measured (r15) | r13 | source |
+| target | specification | measured (r25) | r15 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r15 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r25 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
-| rates at 384 and 512 entries | hold over the range | 1000 and 750 at both | | `make rates`, testbench of the bench's first landing (9bf0e68) |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r15 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %) | same | sign-off of r15 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +4.3 ps at SS in `func` (`u_escalation.sample_home[1]_reg` to `u_escalation.best_stamp[125]_reg`); met | -0.3 ps on one endpoint | sign-off of r15 |
-| hold in every mode and corner | met | +1.5 ps (func, FF, `home1_rsp_data[1]`); met | +1.6 ps | sign-off of r15 |
-| clock insertion | about 300 ps at SS aged | mean 293.5 ps at SS on the final database; 8 stages to every register | mean 293.5 ps (every figure within 0.5 ps) | `make clock-arrival`'s commands on r15 |
-| tree-stage hold buffers | about 2 % of instances | 3,647 (2.7 %) | same stage | r10 tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r15 |
-| data transition | 70 ps | none over in any mode and corner; met | 20 pins over at SS, 4 at TT and FF, worst 98.1 ps | sign-off of r15 |
-| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r15 |
-| clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 44.6 ps at SS at `u_link_ingress.entry_tag[94]_reg/CLK`; met | none over, 44.6 ps | `scripts/clock_slew` on r15's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,522 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,522 | `scripts/clock_layers` on r15's final database; the route stage's own checks for r23 and r24 |
-| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r15 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 1.66 % VDD, 1.52 % VSS | sign-off of r15 |
-| power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r15 |
-| SLVT share | at most 25 % of cells | 1.91 % (2,547 of 133,422) | 1.90 % | `scripts/slvt_share` on r15's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r15 |
-| scan | 8 chains, with clock gating | 8 chains of 2,785 to 2,798 flops, 898 clock gates (2,385 with their clones), ordered by leaf net after the tree; shift passes on the final netlist | same | `scripts/scan_flush` on r15's final database |
-| size | about 50,000 cells (estimate) | 103,895 cells, 22,346 flops after synthesis | same | `synth_cells` in the sign-off of r15 |
-| CI time | about 20 minutes | 1,225 s (20.4 minutes) in CI's run of commit 8a4b490; 1,236 s (20.6 minutes) in a clean clone of commit f1b5916 here at eight threads (e9b9113: 1,364 s) | | see below |
+| rates at 384 and 512 entries | hold over the range | 1000 and 750 at both; met | 1000 and 750 at both (testbench of 9bf0e68) | `make rates` on the RTL and testbench of commit 67193cc, judged by `scripts/check_rates` |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r25 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %); 20 of 20 with the testbench of commit aa53cde | 26 of 30, 19 of 20 | sign-off of r25; `signoff run --only lock,design,bench,coverage,mutants` at aa53cde |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +3.1 ps at SS in `func` (`u_link_ingress.skid_count[0]_reg` to the enable of clock gate `_182988__clone_16`); met | +4.3 ps | sign-off of r25 |
+| hold in every mode and corner | met | +0.3 ps (func, FF, `link_req_hdr[104]` to `u_link_ingress.port_header[104]_reg`); met | +1.5 ps | sign-off of r25 |
+| clock insertion | about 300 ps at SS aged | mean 295.9 ps at SS in `func` on the final database; 8 stages to every register | mean 293.5 ps | `make clock-arrival` on r25 |
+| tree-stage hold buffers | about 2 % of instances | 3,791 (2.8 % of 133,540) | 3,647 (2.7 %) | r25 clock tree stage |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r25 |
+| data transition | 70 ps | none over in any mode and corner; met | same | sign-off of r25 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r25 |
+| clock transition | 45 ps in every mode and corner | 45.6 ps at SS at `clock_axi_root_2/A` and 45.0 ps (over by rounding) at `clock_axi_root_0/A` in all four modes; not met. TT and FF: worst 38.1 ps | none over, worst 44.6 ps | `scripts/clock_slew` on r25's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,455 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,522 | `scripts/clock_layers` on r25's final database; the route stage's own checks for r23 and r24 |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r25 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r25 |
+| power | from the workload's activity | 94.7 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r25 |
+| SLVT share | at most 25 % of cells | 2.08 % (2,787 of 133,882) | 1.91 % | `scripts/slvt_share` on r25's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r25 |
+| scan | 8 chains, with clock gating | 8 chains of 2,790 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,785 to 2,798 flops | `scripts/scan_flush` on r25's final database |
+| size | about 50,000 cells (estimate) | 104,100 cells, 22,385 flops after synthesis | 103,895 cells, 22,346 flops | `synth_cells` in the sign-off of r25 |
+| CI time | about 20 minutes | 2,265 s (37.8 minutes) in CI's run of the last landing (commit 1fd2e66) | | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -66,47 +65,71 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r15: setup at SS (+4.3 ps; r13: -0.3 ps on one endpoint) and data transition in every mode and corner (r13:
-20 pins over 70 ps at SS and 4 at TT and FF). The round's last session routes every net again, which moved setup by up
-to 10.6 ps and a long net's transition by up to 35 ps against its estimates, so the round now ends with two stages on
-its own routed database and extraction. `eco_split` splits a net that no threshold swap brings under the limit and
-routes only the changed nets among the unchanged wires; `eco_vt` swaps cells from L to SL, whose LEF macros differ
-only in their implant layers, so no wire moves (`runs/r14.rst`, `runs/r15.rst`). Closed in r13 and kept: clock
-transition in every mode and corner. Closed in r11 and kept: hold at every corner and mode, the router's markers, and
-the ECO round's convergence. Closed in r10 and kept: the static drop, hold at the AXI inputs in the shift modes, and
-the clock-gate enable that led r07's setup report (a post-freeze RTL change, see the specification's RTL freeze
-section). Closed in r07 and kept: the clock checks of sign-off, the layout rules, port buffers, scan enable timing in
-the shift modes, chain order by leaf net.
+Closed in r25: the two escalation faults R23 and R24 of the design review (the plan's RTL freeze section), each with
+a case in the bench that fails on the RTL before commit 67193cc. The whole flow ran again from synthesis on the
+changed RTL, and the ECO round closed it without a change to its scripts: setup +3.1 ps at SS, hold +0.3 ps at FF, no
+pin over 70 ps, no marker (`runs/r25.rst`). Closed in r15 and kept: setup at SS and data transition in every mode and
+corner, with the ECO round's `eco_split` and `eco_vt` stages (`runs/r14.rst`, `runs/r15.rst`). Closed in r11 and kept:
+hold at every corner and mode, the router's markers, and the ECO round's convergence. Closed in r10 and kept: the
+static drop, hold at the AXI inputs in the shift modes, and the clock-gate enable that led r07's setup report (a
+post-freeze RTL change, see the specification's RTL freeze section). Closed in r07 and kept: the clock checks of
+sign-off, the layout rules, port buffers, scan enable timing in the shift modes, chain order by leaf net.
 
 Open, in `signoff/pending`:
 
-- 1,522 wire pieces below M6 on the clock nets above the leaves in the default flow, most on the tap nets, where the
-  router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves the clock
-  cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in islands round
-  their cells, mends the jogs below M6 in rounds that keep every earlier jog blocked, routes the signal nets round those
-  wires, and repairs clock transition on the global routes and again on the first signal route's extraction. Run r23's
-  route stage database had no piece below M6 and passed LVS; its ECO round, sign-off and the routing and drc results of
-  its layout check were lost with its machine (`runs/r23.rst`). Run r24 ran the flow again from synthesis and left 1
-  piece after four rounds, a one-track M5 jog at an H-tree crossing that moved one track a round, as in r21
-  (`runs/r24.rst`); a fifth round in a trial, keeping the last round's access points and skipping the router's pin
-  access, left none and took 16.5 minutes against 24, and the rounds after the first of a call now do so. That route
-  stage takes about four hours here, so the whole flow with it (about seven hours) has not yet run to sign-off in one
-  working session, and the default flow stays the signed-off one. Earlier trials: `runs/r16.rst`, `runs/r17.rst`,
-  `runs/r19.rst`, `runs/r21.rst`, `runs/r22.rst`.
+- Clock transition at the AXI clock roots: `scripts/clock_slew` reads 45.6 ps at `clock_axi_root_2/A` and 45.0 ps at
+  `clock_axi_root_0/A` at SS in every mode, against 45 ps (r15: none over, worst 44.6 ps). The AXI clock gate
+  (`u_axi_clk_gate.u_icg`, ICGx5) drives the inputs of three BUFx24 AXI roots. The ECO round's clock pass judges this
+  net on estimated parasitics and left it under the limit, and `eco_vt` keeps clock cells in their flavour, so nothing
+  after the round's full route looks at it again.
+
+  A trial copy of the final database with that gate swapped to SL, whose LEF is the same, passed the check (worst
+  43.0 ps); it was not timed for hold.
+- 1,455 wire pieces below M6 on the clock nets above the leaves in the default flow (r15: 1,522), most on the tap
+  nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
+  the clock cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in
+  islands round their cells, mends the jogs below M6 in rounds that keep every earlier jog blocked, routes the signal
+  nets round those wires, and repairs clock transition on the global routes and again on the first signal route's
+  extraction. Run r23's route stage database had no piece below M6 and passed LVS; its ECO round, sign-off and the
+  routing and drc results of its layout check were lost with its machine (`runs/r23.rst`). Run r24 ran the flow again
+  from synthesis and left 1 piece after four rounds, a one-track M5 jog at an H-tree crossing that moved one track a
+  round, as in r21 (`runs/r24.rst`); a fifth round in a trial, keeping the last round's access points and skipping the
+  router's pin access, left none and took 16.5 minutes against 24, and the rounds after the first of a call now do
+  so. That route stage took about four hours on r24's machine, so the whole flow with it has not yet run to sign-off
+  in one working session, and the default flow stays the signed-off one. Earlier trials: `runs/r16.rst`,
+  `runs/r17.rst`, `runs/r19.rst`, `runs/r21.rst`, `runs/r22.rst`.
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes 20 to 23 minutes against about 20 (1,225 s in CI's run of commit 8a4b490, 1,236 s in a clean clone of
-  f1b5916 here and 1,364 s in one of e9b9113), most of them in synthesis and timing-driven global placement (1,234 s of the clean clone's 1,364 s).
-  A placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
+- CI takes longer than about 20 minutes: CI's run of the last landing (commit 1fd2e66) took 2,265 s. Most of it is synthesis and timing-driven global placement. A
+  placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
-- Tree-stage hold buffers are 2.7 % of the instances against about 2 %.
-- Five drawn mutants survive. The specification's Verification section lists them, with the reason that no test at
-  the interface catches four of them.
-- `make script-cases` ran on r15's final database (every one of its 13 bad inputs was caught; the clock-slew case fails
-  with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught on a database that fails
-  that check already (1,523 pieces against 1,522), so it shows little until the check passes. `make views-check-cases`
-  ran on r15's views and caught each of its 3 bad inputs.
+- Tree-stage hold buffers are 2.8 % of the instances in r25 (2.7 % in r15) against about 2 %.
+- The escalation unit does not pick the oldest starved source among sources that have all waited 2^15 cycles (36.4 us
+  at 900 MHz) or more. Their ages rank equal and the lower source number goes first (Interface page, Throttling and
+  escalation), so the requirement that the oldest starved source is picked is met only below that age. Sustained
+  overload with windows of up to 65,535 cycles can reach it.
+- The rates figures have no margin: one dispatch a cycle is the ceiling, and the testbench's homes retry exactly one
+  dispatch in four. The figures are rounded, so up to 4 lost dispatches or accepts in the 8,000 measured cycles would
+  still read 1000 and 750.
+- The `capacity` run fails at 512 entries with 4 errors (cause 3 where it expects 4 or 5), on the RTL before and after
+  commit 67193cc. At 512 entries a home's 16 response slots and 48 queue places make exactly the home quota of 64, so
+  cause 3 comes first, and the run's expectations hold only at 384 entries, where the bench builds the block.
+- The reservation-use case of the `reservation` run catches the second reservation of R24 (design review) at one delay
+  in each of two phases, and no run frees two homes' reserved credits within one round of the home scan.
+- A handshake can complete at the edge at which a reset takes effect: `link_req_ready`, `axi_awready`, `axi_wready`
+  and `axi_arready` are flops that stay high through the cycle in which the synchronized reset is already low, and the
+  logic behind them is reset at that edge and keeps nothing of the transfer. The Interface page says that a transfer
+  in flight when a reset acts is lost, so the requirement that no port accepts a transfer while the logic behind it is
+  in reset is met only if that last cycle is not counted as in reset. Ready gated by the synchronized reset would close
+  it; no such change has been made.
+- Four drawn mutants survive, none of them in control logic. The specification's Verification section lists them,
+  with the reason that no test at the interface catches them.
+- `make script-cases` ran on r15's final database, not on r25's (every one of its 13 bad inputs was caught; the
+  clock-slew case fails with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught
+  on a database that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes.
+  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's views `make views-check`
+  passed in all four modes.
 
 ## Using the repository
 
@@ -119,7 +142,8 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) and the four-state reset check, beside the flow through global placement with its checks (`scripts/check_gplace`, the early sign-off run and the floorplan check on `gplace.odb`) |
 | `make check-gplace-cases` | `scripts/check_gplace` against its bad inputs in `tests/cases/check_gplace/` |
 | `make bench` | the testbench through `signoff run --only design,bench` |
-| `make rates` | the workload at 384 and 512 entries |
+| `make rates` | the workload at 384 and 512 entries, each failing below the dispatch or accept goal (`scripts/check_rates`) |
+| `make rates-cases` | `scripts/check_rates` against its bad logs in `tests/cases/rates/` (in CI) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 5 minutes) |
 | `make grade` | the aged set-up from the installed kit, under `build/grade/` |
 | `make synth floorplan pdn gplace place` | the flow stages, each saving a database under `build/flow/` |
@@ -172,13 +196,10 @@ signoff`, since CI builds no routed layout.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r15's: run r10's routed layout (flow scripts of commit
-70faf0e) through the ECO round, fill and final of commit 60c5352, checked by `make signoff SIGNOFF_ARGS=--record`, whose
-verdict was SIGNOFF PASS for `calella` (28 checks passed). Run r18 then ran `make signoff SIGNOFF_ARGS=--record` and
-`make views views-check clock-layer-report` on a clean checkout of commit cb3f83f with an empty `build/`: every
-database from synthesis to final came out byte for byte as r15's, the verdict was again SIGNOFF PASS with 28 checks,
-and the recorded figures in `runs/signoff.csv` did not change (`runs/r18.rst`). Those figures are in the table above.
-What is open is the list above, which matches `signoff/pending`: the project's clock-layer check, which fails in both
-runs with 1,522 pieces below M6. `signoff run --release` was not run, since `signoff/pending` is not empty. In r18 the
-views check passed in all four modes, and the clock-layer report ran to its FAIL verdict (excerpt of r15's identical
-report in `runs/r15_clock_layers.txt`).
+Release 1.0 is not signed off. The release database is run r25's: the RTL and flow scripts of commit 67193cc from
+synthesis to final, checked by `make signoff SIGNOFF_ARGS=--record`, whose verdict was SIGNOFF PASS for `calella` (28
+checks passed), with the figures in `runs/signoff.csv` and in the table above (`runs/r25.rst`). `make views-check`
+passed on its views in all four modes. What is open is the list above, which matches `signoff/pending`: the project's
+clock-transition check, 0.6 ps over at one AXI clock root's input, and its clock-layer check, 1,455 pieces below M6.
+`signoff run --release` was not run, since `signoff/pending` is not empty. Run r15 is the release database of the RTL
+before commit 67193cc, and run r18 rebuilt it byte for byte from a clean checkout (`runs/r18.rst`).
