@@ -9,9 +9,9 @@
 # what this session times is what sign-off extracts. On r13's routed database this session's timing read setup
 # -0.25 ps and 98.05 ps at scan_enable_leaf_67/A, sign-off's figures.
 #
-# Registers, clock gates and clock network cells keep their flavour (the first flavour gives them); any other cell may
-# go from L to SL, within a bound. A pin that no swap brings under the limit is listed in the report, since only new
-# cells and wires can fix it.
+# Registers, clock gates and clock network cells keep their flavour (the first flavour gives them), but for the clock
+# cells named below; any other cell may go from L to SL, within a bound. A pin that no swap brings under the limit is
+# listed in the report, since only new cells and wires can fix it.
 set vt_input eco_split
 set vt_corner SS
 source flow/eco_vt_load.tcl
@@ -98,6 +98,22 @@ while {$setup_passes < 8 && [dict size $swaps] < $vt_swap_bound} {
     }
 }
 
+# clock: the AXI clock gate drives the inputs of three BUFx24 AXI roots, which read 45.6 and 45.0 ps at SS against the
+# 45 ps clock limit on r25's routed extraction (scripts/clock_slew). No session after the round's full route times
+# clock pins again, so the gate goes to SL here by name; its SL twin has the same LEF, so no wire moves, and the FF
+# session checks hold with it in place (runs/r25.rst)
+set vt_clock_swaps {u_axi_clk_gate.u_icg}
+foreach name $vt_clock_swaps {
+    set cell [get_cells $name]
+    set from [get_property $cell ref_name]
+    set twin [flavour_twin $from L SL]
+    if {$twin eq ""} {
+        error "$name ($from) has no SL twin"
+    }
+    replace_cell $cell $twin
+    dict set swaps $name [list $from clock]
+}
+
 set after_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set after_misses [sta::endpoint_violation_count max]
 set after_slew [slew_violations]
@@ -123,6 +139,7 @@ puts $report "setup_passes $setup_passes"
 puts $report "swaps [dict size $swaps]"
 puts $report "swaps_transition [llength [lsearch -all -index 1 [dict values $swaps] transition]]"
 puts $report "swaps_setup [llength [lsearch -all -index 1 [dict values $swaps] setup]]"
+puts $report "swaps_clock [llength [lsearch -all -index 1 [dict values $swaps] clock]]"
 foreach entry $after_slew {
     puts $report "slew_over [join $entry]"
 }
