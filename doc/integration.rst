@@ -10,11 +10,11 @@ Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline
 242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
 east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
-**The sign-off passes; the clock-layer and clock-transition requirements are open.** The hand-off database is run
-r25's, the whole flow from synthesis on the RTL and scripts of commit 67193cc, whose sign-off gave SIGNOFF PASS for
-``calella`` (28 checks passed): setup, hold and data transition are met in every mode and corner. The project's own
-clock-layer and clock-transition checks fail (see `Open items`_). Run r15 is the sign-off of the RTL before that
-commit. Where a figure is an earlier run's, the text or table says so, and each table names the command that gives
+**The sign-off passes; the clock-layer requirement is open.** The hand-off database is run r26's: the flow from
+synthesis on the RTL of commit 67193cc (run r25), with the AXI clock gate put in SL by the ECO round's ``eco_vt`` of
+commit 27089f9. Its sign-off gave SIGNOFF PASS for ``calella`` (28 checks passed): setup, hold and data transition are
+met in every mode and corner. The project's own clock-layer check fails (see `Open items`_). Run r15 is the sign-off
+of the RTL before commit 67193cc. Where a figure is an earlier run's, the text or table says so, and each table names the command that gives
 its figures again.
 
 Pins
@@ -89,7 +89,7 @@ Port timing
 
 Every port budget counts from the mean arrival of its clock at the block's registers, not from the edge at the ``clk``
 pin. An input with a delay of 720 ps must therefore be stable 720 ps after the clock reaches the block's registers,
-which at SS aged, with the mean arrival in the table below, is 720 + 295.9 = 1015.9 ps after the edge at ``clk``. The
+which at SS aged, with the mean arrival in the table below, is 720 + 296.0 = 1016.0 ps after the edge at ``clk``. The
 chip's tree should deliver the clock to the adapter's and the homes' port registers at the block's mean arrival, so that
 both sides see the budgets as stated. The Liberty views include the insertion delay in their arcs, so timing with them
 needs no separate latency.
@@ -139,7 +139,7 @@ page gives the reasons for each budget and the exceptions.
 
 The insertion delay and the spread of the port registers' arrivals below come from ``make clock-arrival`` on the final
 database, with the parasitics of its hand-off SPEF. Each arrival is midway between the early and the late arrival of
-the rising edge, as the port budgets count it, and macros are left out. Every row is run r25's
+the rising edge, as the port budgets count it, and macros are left out. Every row is run r26's
 (``make clock-arrival`` on its final database).
 
 .. list-table::
@@ -155,34 +155,34 @@ the rising edge, as the port budgets count it, and macros are left out. Every ro
      - ``axi_clk`` mean, AXI port registers most from it (ps)
    * - ``func`` (aged)
      - SS
-     - 295.9
+     - 296.0
      - 267.7 and 315.9
      - 15.7
      - 23.5
-     - 293.5, 11.1
+     - 284.4, 11.2
    * - ``func`` (aged)
      - FF
      - 191.1
      - 171.3 and 208.1
      - 13.8
      - 15.4
-     - 182.7, 8.1
+     - 179.3, 8.1
    * - ``func_fresh``
      - SS
      - 288.1
      - 260.5 and 307.6
      - 15.2
      - 22.9
-     - 285.5, 10.9
+     - 276.8, 10.9
    * - ``func_fresh``
      - FF
      - 186.4
      - 167.1 and 203.3
      - 13.6
      - 15.1
-     - 178.1, 8.0
+     - 174.8, 8.0
 
-In run r25 every register is eight stages from the pin, and the port registers lie within 23.5 ps of the mean at SS
+In run r26 every register is eight stages from the pin, and the port registers lie within 23.5 ps of the mean at SS
 (r13 and r15: 22.4 ps with a mean of 293.5 ps; r11: 19.7 ps; r07: 23.4 ps; r05: 53.2 ps at the home ports, whose
 registers sat at the latest arrival of the tree builder's tree). Sign-off's port skew limit at SS is 55.6 ps.
 
@@ -249,7 +249,7 @@ Liberty views (43.0 mW), so the macro share is likely counted twice.
    :widths: 50 25 25
 
    * - part
-     - r25 sign-off, TT (mW)
+     - r26 sign-off, TT (mW)
      - r13 sign-off, TT (mW)
    * - whole block
      - 94.7
@@ -276,7 +276,7 @@ whole block, and run r15's 94.6 mW, and their parts were not broken down.
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the
 block's figure. The figures below are from the voltage files of run r10's sign-off; the sign-offs of runs r11 and r13
-read the same worst drop at the same register file (1.66 % and 1.52 %), and runs r15 and r25 the same two
+read the same worst drop at the same register file (1.66 % and 1.52 %), and runs r15, r25 and r26 the same two
 percentages, whose place was not read; no other place of those runs was read.
 
 .. list-table::
@@ -382,8 +382,8 @@ from ``clk``, its driver, and its wire length on each layer. The report then lis
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
 ends with the check's verdict line. ``runs/r15_clock_layers.txt`` is an excerpt of it on r15's final database, which
-fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). The check on r25's
-final database counts 1,455; the report itself was not written for r25.
+fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). The check on r26's
+final database counts 1,455; the report itself was not written for r26.
 
 Grade set-up
 ------------
@@ -424,8 +424,8 @@ kit.
 Open items
 ----------
 
-The clock-layer and clock-transition items fail the project's checks and stand in ``signoff/pending`` with their
-figures. No check fails on the clock insertion, which is set against the plan's aim.
+The clock-layer item fails the project's check and stands in ``signoff/pending`` with its figure. No check fails on
+the clock insertion, which is set against the plan's aim.
 
 .. list-table::
    :header-rows: 1
@@ -433,13 +433,10 @@ figures. No check fails on the clock insertion, which is set against the plan's 
 
    * - item
      - figure and state
-   * - clock transition
-     - r25: 45.6 ps at ``clock_axi_root_2/A`` and 45.0 ps at ``clock_axi_root_0/A`` at SS in every mode, against 45 ps,
-       on the net of the AXI clock gate (r15: none over, worst 44.6 ps) (``runs/r25.rst``)
    * - clock layers
-     - r25: 1,455 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets (r15:
+     - r26: 1,455 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets (r15:
        1,522). With the clock-island route stage (``CLOCK_ISLANDS=1``) run r23's routed database had none and passed
        LVS, and run r24's had 1 after four mending rounds and none after a fifth in a trial. Neither has been through
-       the ECO round and sign-off, and the delivered views come from r25 (``runs/r23.rst``, ``runs/r24.rst``)
+       the ECO round and sign-off, and the delivered views come from r26 (``runs/r23.rst``, ``runs/r24.rst``)
    * - clock insertion
-     - 330 ps at the median at SS at the tree stage, 295.9 ps mean on r25's final database, against about 300 ps
+     - 330 ps at the median at SS at the tree stage, 296.0 ps mean on r26's final database, against about 300 ps

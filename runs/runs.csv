@@ -104,3 +104,5 @@ r25,67193cc,eco,384,,22385,,,238.95x159.30,,10.4,,4.4,,0,SS session: setup -66.4
 r25,67193cc,eco_split,384,,22385,,,238.95x159.30,,,,,,0,no net to split
 r25,67193cc,eco_vt,384,,22385,,,238.95x159.30,,3.1,,4.4,,0,on eco's extraction setup -15.4 ps on 53 endpoints and 14 pins over 70 ps; 10 swaps to SL; setup +3.1 ps; no pin over; hold +4.4 ps at FF
 r25,67193cc,signoff,384,133882,22385,,19500.7,238.95x159.30,,3.1,0,0.3,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 passed); setup +3.1 ps; hold +0.3 ps; IR 1.66 / 1.52 %; power 94.7 mW; clock_slew FAIL 45.6 ps at clock_axi_root_2/A at SS; clock_layers 1455 pieces (runs/r25.rst)
+r26,27089f9,eco_vt,384,,22385,,,238.95x159.30,,3.1,,4.4,,0,r25's eco_split database: the 10 swaps of r25 and the AXI clock gate u_axi_clk_gate.u_icg to SL; hold +4.4 ps at FF with them
+r26,27089f9,signoff,384,133882,22385,,19500.7,238.95x159.30,,3.1,0,0.5,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 passed); setup +3.1 ps; hold +0.5 ps; clock_slew PASS 43.0 ps; clock_layers 1455 pieces (runs/r26.rst)

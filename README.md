@@ -15,49 +15,52 @@ retry queues north and south, age tables east, the reservation record west), the
 trunk, H-tree, taps and the ECO round's split buffers drawn as straight lines from each buffer to the buffers that it
 drives.
 
-**The sign-off passes; two requirements are open, so release 1.0 is not signed off.** Run r25 (`runs/r25.rst`) took
+**The sign-off passes; one requirement is open, so release 1.0 is not signed off.** Run r25 (`runs/r25.rst`) took
 the RTL of commit 67193cc, which mends two escalation faults (design review R23 and R24, the plan's RTL freeze
-section), through the whole flow from synthesis with the scripts of that commit, and `make signoff
+section), through the whole flow from synthesis with the scripts of that commit, and its sign-off passed, but
+`scripts/clock_slew` read 45.6 ps at one AXI clock root's input at SS against 45 ps. Run r26 (`runs/r26.rst`) is the
+same build folder after commit 27089f9, whose `eco_vt` puts the AXI clock gate in SL, and `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `calella` (28 checks passed): setup, hold, data transition, the router's
-check, the static drop, the layout rules, LVS and every clock check of sign-off pass. Two of the project's own checks
-fail, and each stands in `signoff/pending` with its figure and cause: `scripts/clock_slew` reads 45.6 ps at one AXI
-clock root's input at SS against 45 ps, and `scripts/clock_layers` finds 1,455 wire pieces below M6 on the clock nets
-above the leaf drivers. Run r15 (`runs/r15.rst`) is the sign-off of the RTL before commit 67193cc, which passed the
-clock-slew check, and run r18 (`runs/r18.rst`) rebuilt it byte for byte from a clean checkout.
+check, the static drop, the layout rules, LVS and every clock check of sign-off pass, as do `scripts/clock_slew` and
+the other own checks but one. The project's clock-layer check (`scripts/clock_layers`) finds 1,455 wire pieces below
+M6 on the clock nets above the leaf drivers, so the requirement that they lie on M6 and M7 is not met; it stands in
+`signoff/pending` with its figure and cause. Run r15 (`runs/r15.rst`) is the sign-off of the RTL before commit 67193cc,
+and run r18 (`runs/r18.rst`) rebuilt it byte for byte from a clean checkout.
 
 ## Targets and measured results
 
-Figures of the layout come from run r25: `make signoff SIGNOFF_ARGS=--record` from synthesis on the RTL and scripts
-of commit 67193cc, recorded in `runs/signoff.csv` (`runs/r25.rst`). The r15 column is the sign-off of the RTL before
+Figures of the layout come from run r26: run r25's stages from synthesis to `eco_split` on the RTL and scripts of
+commit 67193cc (`runs/r25.rst`), then `eco_vt`, fill, final and `make signoff SIGNOFF_ARGS=--record` with the scripts of
+commit 27089f9, recorded in `runs/signoff.csv` (`runs/r26.rst`). The r15 column is the sign-off of the RTL before
 that commit: run r10's stages from synthesis to routing with the scripts of commit 70faf0e, and the ECO round, fill,
 final and sign-off with those of commit 60c5352 (`runs/r15.rst`); run r18 rebuilt it byte for byte from a clean
 checkout of commit cb3f83f (`runs/r18.rst`).
 
-| target | specification | measured (r25) | r15 | source |
+| target | specification | measured (r26) | r15 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r25 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r26 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
 | rates at 384 and 512 entries | hold over the range | 1000 and 750 at both; met | 1000 and 750 at both (testbench of 9bf0e68) | `make rates` on the RTL and testbench of commit 67193cc, judged by `scripts/check_rates` |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r25 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 19 of 20 (95 %); 20 of 20 with the testbench of commit aa53cde | 26 of 30, 19 of 20 | sign-off of r25; `signoff run --only lock,design,bench,coverage,mutants` at aa53cde |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +3.1 ps at SS in `func` (`u_link_ingress.skid_count[0]_reg` to the enable of clock gate `_182988__clone_16`); met | +4.3 ps | sign-off of r25 |
-| hold in every mode and corner | met | +0.3 ps (func, FF, `link_req_hdr[104]` to `u_link_ingress.port_header[104]_reg`); met | +1.5 ps | sign-off of r25 |
-| clock insertion | about 300 ps at SS aged | mean 295.9 ps at SS in `func` on the final database; 8 stages to every register | mean 293.5 ps | `make clock-arrival` on r25 |
+| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r26 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 20 of 20 (100 %) with the testbench of commit aa53cde (r25's sign-off, with the testbench of 380771a: 19 of 20) | 26 of 30, 19 of 20 | sign-off of r26 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +3.1 ps at SS in `func` (`u_link_ingress.skid_count[0]_reg` to the enable of clock gate `_182988__clone_16`); met | +4.3 ps | sign-off of r26 |
+| hold in every mode and corner | met | +0.5 ps (shift, FF, `link_req_hdr[104]` to `u_link_ingress.port_header[104]_reg`; func at FF +0.7 ps on the same path); met | +1.5 ps | sign-off of r26 |
+| clock insertion | about 300 ps at SS aged | mean 296.0 ps at SS in `func` on the final database; 8 stages to every register | mean 293.5 ps | `make clock-arrival` on r26 |
 | tree-stage hold buffers | about 2 % of instances | 3,791 (2.8 % of 133,540) | 3,647 (2.7 %) | r25 clock tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r25 |
-| data transition | 70 ps | none over in any mode and corner; met | same | sign-off of r25 |
-| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r25 |
-| clock transition | 45 ps in every mode and corner | 45.6 ps at SS at `clock_axi_root_2/A` and 45.0 ps (over by rounding) at `clock_axi_root_0/A` in all four modes; not met. TT and FF: worst 38.1 ps | none over, worst 44.6 ps | `scripts/clock_slew` on r25's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,455 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,522 | `scripts/clock_layers` on r25's final database; the route stage's own checks for r23 and r24 |
-| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r25 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r25 |
-| power | from the workload's activity | 94.7 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r25 |
-| SLVT share | at most 25 % of cells | 2.08 % (2,787 of 133,882) | 1.91 % | `scripts/slvt_share` on r25's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r25 |
-| scan | 8 chains, with clock gating | 8 chains of 2,790 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,785 to 2,798 flops | `scripts/scan_flush` on r25's final database |
-| size | about 50,000 cells (estimate) | 104,100 cells, 22,385 flops after synthesis | 103,895 cells, 22,346 flops | `synth_cells` in the sign-off of r25 |
-| CI time | about 20 minutes | 2,265 s (37.8 minutes) in CI's run of the last landing (commit 1fd2e66) | | see below |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r26 |
+| data transition | 70 ps | none over in any mode and corner; met | same | sign-off of r26 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r26 |
+| clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 43.0 ps at SS at `u_link_ingress.entry_source[240]_reg/CLK`; met (r25: 45.6 ps at `clock_axi_root_2/A` at SS) | none over, worst 44.6 ps | `scripts/clock_slew` on r26's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,455 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,522 | `scripts/clock_layers` on r26's final database; the route stage's own checks for r23 and r24 |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r26 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r26 |
+| power | from the workload's activity | 94.7 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r26 |
+| SLVT share | at most 25 % of cells | 2.08 % (2,788 of 133,882) | 1.91 % | `scripts/slvt_share` on r26's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r26 |
+| scan | 8 chains, with clock gating | 8 chains of 2,790 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,785 to 2,798 flops | `scripts/scan_flush` on r26's final database |
+| size | about 50,000 cells (estimate) | 104,100 cells, 22,385 flops after synthesis | 103,895 cells, 22,346 flops | `synth_cells` in the sign-off of r26 |
+| CI time | about 20 minutes | 1,338 s (22.3 minutes) in a clean clone of commit aa53cde here with an empty HOME; 2,265 s (37.8 minutes) in CI's run of the last landing (commit 1fd2e66) | 1,225 s in CI's run of commit 8a4b490 | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -65,7 +68,8 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r25: the two escalation faults R23 and R24 of the design review (the plan's RTL freeze section), each with
+Closed in r26: clock transition at the AXI clock roots, which r25 left 0.6 ps over, by the swap of the AXI clock gate
+to SL in `eco_vt`. Closed in r25: the two escalation faults R23 and R24 of the design review (the plan's RTL freeze section), each with
 a case in the bench that fails on the RTL before commit 67193cc. The whole flow ran again from synthesis on the
 changed RTL, and the ECO round closed it without a change to its scripts: setup +3.1 ps at SS, hold +0.3 ps at FF, no
 pin over 70 ps, no marker (`runs/r25.rst`). Closed in r15 and kept: setup at SS and data transition in every mode and
@@ -77,14 +81,6 @@ sign-off, the layout rules, port buffers, scan enable timing in the shift modes,
 
 Open, in `signoff/pending`:
 
-- Clock transition at the AXI clock roots: `scripts/clock_slew` reads 45.6 ps at `clock_axi_root_2/A` and 45.0 ps at
-  `clock_axi_root_0/A` at SS in every mode, against 45 ps (r15: none over, worst 44.6 ps). The AXI clock gate
-  (`u_axi_clk_gate.u_icg`, ICGx5) drives the inputs of three BUFx24 AXI roots. The ECO round's clock pass judges this
-  net on estimated parasitics and left it under the limit, and `eco_vt` keeps clock cells in their flavour, so nothing
-  after the round's full route looks at it again.
-
-  A trial copy of the final database with that gate swapped to SL, whose LEF is the same, passed the check (worst
-  43.0 ps); it was not timed for hold.
 - 1,455 wire pieces below M6 on the clock nets above the leaves in the default flow (r15: 1,522), most on the tap
   nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
   the clock cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in
@@ -101,7 +97,8 @@ Open, in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes longer than about 20 minutes: CI's run of the last landing (commit 1fd2e66) took 2,265 s. Most of it is synthesis and timing-driven global placement. A
+- CI takes longer than about 20 minutes: CI's run of the last landing (commit 1fd2e66) took 2,265 s, and a clean clone
+  of commit aa53cde took 1,338 s here. Most of it is synthesis and timing-driven global placement. A
   placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.8 % of the instances in r25 (2.7 % in r15) against about 2 %.
@@ -166,8 +163,9 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
 `THREADS=8`. The function checks run beside the flow, which stops after global placement, on the cores that the flow
 leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its twelve
-sessions at once. CI's own run of commit 8a4b490 passed in 1,225 s (20.4 minutes); its runs of the four commits landed
-before it took 1,395 to 1,529 s. A clean clone of commit 7c1fb0a passed in 2,349 s on a slower machine, on which global placement took 29 minutes against 17 (`runs/r24.rst`). A clean clone of commit f1b5916 with an empty HOME passed here in 1,236 s (function
+sessions at once. A clean clone of commit aa53cde with an empty HOME passed here in 1,338 s, with other runs sharing
+the machine: the function lane took 570 s, the flow lane 1,209 s to global placement, then 124 s for its checks. CI's
+own run of the last landing (commit 1fd2e66) took 2,265 s, and its run of commit 8a4b490 1,225 s (20.4 minutes). A clean clone of commit 7c1fb0a passed in 2,349 s on a slower machine, on which global placement took 29 minutes against 17 (`runs/r24.rst`). A clean clone of commit f1b5916 with an empty HOME passed here in 1,236 s (function
 lane 578 s, flow lane 1,099 s to global placement, then 135 s for its checks). A clean clone of commit e9b9113 with an empty HOME passed here in 1,364 s (23
 minutes) against an aim of 20, with nothing else running on the machine: the function lane took 594 s, and the flow
 lane 1,234 s to global placement, then 126 s for its checks (commit f97f3c0: 1,452 s, with 1,317 s and 131 s). Global
@@ -196,10 +194,10 @@ signoff`, since CI builds no routed layout.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r25's: the RTL and flow scripts of commit 67193cc from
-synthesis to final, checked by `make signoff SIGNOFF_ARGS=--record`, whose verdict was SIGNOFF PASS for `calella` (28
-checks passed), with the figures in `runs/signoff.csv` and in the table above (`runs/r25.rst`). `make views-check`
-passed on its views in all four modes. What is open is the list above, which matches `signoff/pending`: the project's
-clock-transition check, 0.6 ps over at one AXI clock root's input, and its clock-layer check, 1,455 pieces below M6.
-`signoff run --release` was not run, since `signoff/pending` is not empty. Run r15 is the release database of the RTL
-before commit 67193cc, and run r18 rebuilt it byte for byte from a clean checkout (`runs/r18.rst`).
+Release 1.0 is not signed off. The release database is run r26's: the RTL of commit 67193cc from synthesis to
+`eco_split` with that commit's scripts, then `eco_vt`, fill and final with those of commit 27089f9, checked by `make
+signoff SIGNOFF_ARGS=--record`, whose verdict was SIGNOFF PASS for `calella` (28 checks passed), with the figures in
+`runs/signoff.csv` and in the table above (`runs/r25.rst`, `runs/r26.rst`). What is open is the list above, which
+matches `signoff/pending`: the project's clock-layer check, 1,455 pieces below M6. `signoff run --release` was not
+run, since `signoff/pending` is not empty. `make views-check` passed on r26's views in all four modes. Run r15 is the release database of the RTL before commit 67193cc, and run r18 rebuilt it byte for byte from a
+clean checkout (`runs/r18.rst`).
