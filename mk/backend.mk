@@ -31,7 +31,8 @@ $(BACKEND_DIR)/place.odb: build/flow/place.odb
 endif
 
 # each stage is keyed by the content of its script, the settings, the constraints, the clock-layer set-up and the
-# stage before it, and runs again only when that key changes
+# stage before it, and runs again only when that key changes. a stage that copies its input database keeps the
+# input's date, so the database is touched after the stage
 define backend_stage
 $(BACKEND_DIR)/$(1).key: backend-force $(2)
 	@mkdir -p $$(@D)
@@ -41,6 +42,7 @@ $(BACKEND_DIR)/$(1).key: backend-force $(2)
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key
 	$(call OPENROAD_STAGE,$(1)) flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
+	touch -c $$@
 endef
 $(eval $(call backend_stage,tree,$(BACKEND_DIR)/place.odb flow/scan_order.tcl build/grade/done,$(BACKEND_DIR)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/tree.odb,$(BACKEND_DIR)/tree.key))
