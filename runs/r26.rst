@@ -4,7 +4,10 @@ Run r26: the AXI clock gate in SL
 Run r26 is ``make signoff SIGNOFF_ARGS=--record`` in r25's build folder (``runs/r25.rst``) after commit 27089f9, which
 has ``eco_vt`` swap the AXI clock gate ``u_axi_clk_gate.u_icg`` from ICGx5 L to its SL twin. Only the stages from
 ``eco_split`` on ran again. ``eco_split`` ran again although its inputs had not changed, since its no-split path
-copies ``eco.odb`` with that file's date, which is older than the stage's key; it again split nothing. The sign-off's
+copies ``eco.odb`` with that file's date, which is older than the stage's key; it again split nothing. ``make
+clock-arrival``, started during the sign-off, ran ``eco_split`` once more for the same reason, again a copy of
+``eco.odb``, and no later stage ran. Commit 323922f touches each stage's database after its stage, and after that run a
+``make eco_split`` ran nothing. The sign-off's
 bench, coverage and mutant checks read the testbench of commit aa53cde.
 
 On r25's final database ``scripts/clock_slew`` read 45.6 ps at ``clock_axi_root_2/A`` and 45.0 ps at
