@@ -122,11 +122,14 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   it; no such change has been made.
 - Four drawn mutants survive, none of them in control logic. The specification's Verification section lists them,
   with the reason that no test at the interface catches them.
-- `make script-cases` ran on r15's final database, not on r25's (every one of its 13 bad inputs was caught; the
+- `make script-cases` ran on r15's final database, not on r25's or r26's (every one of its 13 bad inputs was caught; the
   clock-slew case fails with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught
   on a database that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes.
-  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's views `make views-check`
+  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's and r26's views `make views-check`
   passed in all four modes.
+- A comment in `constraints/reset.sdc` says that a reset acts two or three cycles after its pin changes, which holds
+  for `rst_core_n`; `rst_axi_n` takes effect two to four cycles after its pin falls (Interface page, Clocks and
+  resets). Every stage's key hashes that file, so the comment is left as it is until the next run from placement.
 
 ## Using the repository
 
