@@ -9,7 +9,7 @@ an AXI4-Lite slave. The block is flat, on ASAP7, with 13 SRAM macros, and is clo
 
 ![final design by unit, run r25](runs/r25_final_units.png)
 
-The picture is run r25's final database (`make unit-picture STAGE=final`): registers coloured by unit (the flat
+The picture is run r25's final database (`make unit-picture STAGE=final`), whose placement and wires r26 keeps: registers coloured by unit (the flat
 netlist keeps the unit only in register names, so other cells are grey), the SRAM macros (tracker banks in the centre,
 retry queues north and south, age tables east, the reservation record west), the pins on the die edges, and the clock
 trunk, H-tree, taps and the ECO round's split buffers drawn as straight lines from each buffer to the buffers that it
