@@ -76,12 +76,12 @@ module escalation (
   logic [7:0]        home_open;
   logic [7:0]        threshold_last;
   logic              enable_last;
-  logic              commit_late;
-  logic              commit_settled;
-  logic [2:0]        commit_late_home;
-  logic [2:0]        commit_settled_home;
-  logic              credit_kept;
-  logic              spoil;
+  logic              retire;
+  logic [7:0]        taken;
+  logic [7:0]        leaving;
+  logic [7:0]        stale;
+  logic [7:0]        best_gone;
+  logic [7:0]        guarded;
   logic              scan_restart;
   logic              sweep_all_unsettled;
   logic [7:0]        sweep_unsettled;
@@ -100,6 +100,7 @@ module escalation (
   logic              sample_older;
 
   logic [2:0]        scan_home;
+  logic              scan_guard;
   logic              scan_candidate;
   logic              scan_open;
   logic              scan_saturated;
@@ -108,11 +109,14 @@ module escalation (
   logic              take_open;
   logic              take_any;
   logic              open_valid;
+  logic              open_real;
   logic [2:0]        open_home;
   logic [5:0]        open_source;
   logic [15:0]       open_stamp;
   logic              open_saturated;
   logic              any_valid;
+  logic              any_real;
+  logic              pick_open;
   logic [2:0]        any_home;
   logic [5:0]        any_source;
   logic [15:0]       any_stamp;
@@ -290,38 +294,21 @@ module escalation (
     sample_eligible <= read_valid && read_active && escalation_enable && starved[read_source] &&
                        !(event_clear && event_source == read_source) &&
                        !reservation_valid[read_source] && !releasing[read_source] &&
-                       credit_free[rejected_home[read_source]];
+                       !(commit && pick_source == read_source) && credit_free[rejected_home[read_source]];
   end
 
   assign sweep_last = sample_valid && sample_source == 6'd63;
 
   // unsettled sweeps
   // a home's offer must come from a sweep in which every read saw the same shared state. a reserved credit that
-  // frees halfway through would leave out the sources read before it, and a commit leaves the next oldest source of
-  // its home unknown. while that home still has a reserved credit free, which credit_free shows two cycles after the
-  // commit, or after a drop, the other homes' offers may pass that source, so they are spoiled too. such a sweep
-  // publishes no offer.
+  // frees halfway through would leave out the sources read before it, which are the lower-numbered ones.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_late <= 1'b0;
-      commit_settled <= 1'b0;
-    end else begin
-      commit_late <= commit;
-      commit_settled <= commit_late;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    commit_late_home <= pick_home;
-    commit_settled_home <= commit_late_home;
     threshold_last <= starve_threshold;
     enable_last <= escalation_enable;
   end
 
-  assign credit_kept = commit_settled && credit_free[commit_settled_home];
-  assign spoil = pick_drop || credit_kept;
-  assign sweep_all_unsettled = spoil || starve_threshold != threshold_last || escalation_enable != enable_last;
-  assign unsettled = ~credit_free | {8{sweep_all_unsettled}} | (commit ? 8'd1 << pick_home : 8'd0);
+  assign sweep_all_unsettled = starve_threshold != threshold_last || escalation_enable != enable_last;
+  assign unsettled = ~credit_free | {8{sweep_all_unsettled}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,8 +320,42 @@ module escalation (
     end
   end
 
+  // stale sweeps and guards
+  // a source that leaves its home by a commit or a drop may be the oldest that the sweep under way has found there.
+  // the next oldest of the sources read before then is unknown, so the sweep is stale for that home unless a later
+  // read there ranks ahead of the source that left. the read in the cycle of a commit was judged before the
+  // reservation was set, so it is discarded.
+  assign retire = commit || pick_drop;
   assign sample_older = !best_valid[sample_home] || waited_longer(sample_stamp, sample_saturated,
                         best_stamp[sample_home], best_saturated[sample_home]);
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      taken[h] = sample_valid && sample_eligible && sample_home == 3'(h) && sample_older;
+      leaving[h] = retire && pick_home == 3'(h) &&
+                   (taken[h] ? sample_source == pick_source : best_valid[h] && best_source[h] == pick_source);
+      stale[h] = leaving[h] || best_gone[h] && !taken[h];
+    end
+  end
+
+  // until a sweep that is not stale for it ends, a home that a source left keeps that source's offer as a guard.
+  // its unknown sources rank behind it, so the scan picks no offer that ranks behind a guard.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_gone <= '0;
+      guarded <= '0;
+    end else if (sweep_last) begin
+      best_gone <= '0;
+      guarded <= stale;
+    end else begin
+      best_gone <= stale;
+      for (int h = 0; h < 8; h++) begin
+        if (retire && pick_home == 3'(h)) begin
+          guarded[h] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,16 +363,14 @@ module escalation (
       offer_valid <= '0;
     end else begin
       for (int h = 0; h < 8; h++) begin
-        logic take;
-        take = sample_valid && sample_eligible && sample_home == 3'(h) && sample_older;
         if (sweep_last) begin
           best_valid[h] <= 1'b0;
-          offer_valid[h] <= (best_valid[h] || take) && !sweep_unsettled[h] && !unsettled[h];
+          offer_valid[h] <= (best_valid[h] || taken[h]) && !sweep_unsettled[h] && !unsettled[h] && !stale[h];
         end else begin
-          if (take) begin
+          if (taken[h]) begin
             best_valid[h] <= 1'b1;
           end
-          if (spoil || commit && pick_home == 3'(h)) begin
+          if (retire && pick_home == 3'(h)) begin
             offer_valid[h] <= 1'b0;
           end
         end
@@ -361,17 +380,15 @@ module escalation (
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 8; h++) begin
-      logic take;
-      take = sample_valid && sample_eligible && sample_home == 3'(h) && sample_older;
-      if (take) begin
+      if (taken[h]) begin
         best_source[h] <= sample_source;
         best_stamp[h] <= sample_stamp;
         best_saturated[h] <= sample_saturated;
       end
       if (sweep_last) begin
-        offer_source[h] <= take ? sample_source : best_source[h];
-        offer_stamp[h] <= take ? sample_stamp : best_stamp[h];
-        offer_saturated[h] <= take ? sample_saturated : best_saturated[h];
+        offer_source[h] <= taken[h] ? sample_source : best_source[h];
+        offer_stamp[h] <= taken[h] ? sample_stamp : best_stamp[h];
+        offer_saturated[h] <= taken[h] ? sample_saturated : best_saturated[h];
       end
     end
   end
@@ -380,11 +397,12 @@ module escalation (
   // homes with a free queue slot go first. without one, the oldest home with a reserved credit is picked and waits for
   // its slot, so that it takes the slot in the cycle in which the slot frees, ahead of admission. a free entry serves
   // every home alike, so only the commit checks it, and an entry freed halfway through a round cannot favour the homes
-  // scanned after it. the scan restarts at home 0 when a sweep replaces the offers, because a round that began before
-  // would miss the new offers of the homes it had passed, and after a commit or a spoil, because the round may hold
-  // an offer that is gone. a round reads the credits and slots of its first cycle, so a credit or slot that frees
-  // partway through cannot favour the homes scanned after it.
-  assign scan_restart = sweep_last || commit || spoil;
+  // scanned after it. a guard competes like an offer, and a round whose oldest is a guard picks nothing. the scan
+  // restarts at home 0 and the pick is cleared when a sweep replaces the offers, because a round that began before
+  // would miss the new offers of the homes it had passed, and after a commit or a drop, because the round may hold an
+  // offer that is gone. a pick therefore always belongs to the offers in place. a round reads the credits and slots
+  // of its first cycle, so a credit or slot that frees partway through cannot favour the homes scanned after it.
+  assign scan_restart = sweep_last || retire;
 
   always_ff @(posedge clk) begin
     if (scan_restart || scan_home == 3'd7) begin
@@ -393,7 +411,8 @@ module escalation (
     end
   end
 
-  assign scan_candidate = offer_valid[scan_home] && scan_credit[scan_home];
+  assign scan_guard = guarded[scan_home];
+  assign scan_candidate = (offer_valid[scan_home] || scan_guard) && scan_credit[scan_home];
   assign scan_open = scan_candidate && scan_slot[scan_home];
   assign scan_saturated = offer_saturated[scan_home];
   assign scan_older_open = !open_valid || ranks_ahead(offer_stamp[scan_home], scan_saturated, offer_source[scan_home],
@@ -414,13 +433,11 @@ module escalation (
       if (scan_restart) begin
         open_valid <= 1'b0;
         any_valid <= 1'b0;
-        if (commit || spoil) begin
-          pick_valid <= 1'b0;
-        end
+        pick_valid <= 1'b0;
       end else if (scan_home == 3'd7) begin
         open_valid <= 1'b0;
         any_valid <= 1'b0;
-        pick_valid <= open_valid || any_valid || scan_candidate;
+        pick_valid <= pick_open || (take_any ? !scan_guard : any_valid && any_real);
       end else begin
         open_valid <= open_valid || scan_open;
         any_valid <= any_valid || scan_candidate;
@@ -428,27 +445,31 @@ module escalation (
     end
   end
 
+  assign pick_open = take_open ? !scan_guard : open_valid && open_real;
+
   always_ff @(posedge clk) begin
     if (take_open) begin
+      open_real <= !scan_guard;
       open_home <= scan_home;
       open_source <= offer_source[scan_home];
       open_stamp <= offer_stamp[scan_home];
       open_saturated <= scan_saturated;
     end
     if (take_any) begin
+      any_real <= !scan_guard;
       any_home <= scan_home;
       any_source <= offer_source[scan_home];
       any_stamp <= offer_stamp[scan_home];
       any_saturated <= scan_saturated;
     end
     if (scan_home == 3'd7 && !scan_restart) begin
-      if (take_open) begin
+      if (take_open && !scan_guard) begin
         pick_home <= scan_home;
         pick_source <= offer_source[scan_home];
-      end else if (open_valid) begin
+      end else if (!take_open && open_valid && open_real) begin
         pick_home <= open_home;
         pick_source <= open_source;
-      end else if (take_any) begin
+      end else if (take_any && !scan_guard) begin
         pick_home <= scan_home;
         pick_source <= offer_source[scan_home];
       end else begin
