@@ -29,10 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the core height is a whole number of row pairs, so that 1.5 times it is a whole number of sites
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
+# fixed at RTL freeze as 52 % of the frozen netlist in whole row pairs at 1.5:1, so that 1.5 times the height is a
+# whole number of sites. later netlists keep it and report their own share.
 set row_pair [expr {2 * $row_height}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_pair) * $row_pair}]
+set core_height [expr {295 * $row_pair}]
 set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

@@ -127,9 +127,6 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   on a database that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes.
   `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's and r26's views `make views-check`
   passed in all four modes.
-- A comment in `constraints/reset.sdc` says that a reset acts two or three cycles after its pin changes, which holds
-  for `rst_core_n`; `rst_axi_n` takes effect two to four cycles after its pin falls (Interface page, Clocks and
-  resets). Every stage's key hashes that file, so the comment is left as it is until the next run from placement.
 
 ## Using the repository
 
