@@ -646,10 +646,13 @@ module calella_tb;
         test_age_across_homes();
         next_test();
         test_free_churn();
+        next_test();
+        test_commit_across_homes();
       end
       "contention": test_capacity(1);
       "starved_order": test_starved_order();
       "reservation_use": test_reservation_use();
+      "commit_across_homes": test_commit_across_homes();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
