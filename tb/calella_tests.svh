@@ -2170,12 +2170,13 @@
       report_error($sformatf("%s: requests neither rejected nor sent to their home", what));
   endtask
 
-  // Source 0 starves at home A, then the younger source 1 starves at home P behind its full queue. From source 0's
-  // reject record the link takes a request in every cycle, every second one writing a first-rejection stamp, and at
-  // some point in the wait P takes one queued request, so source 1 is given the freed place. A probe of source 0
-  // rejected more than the bound after that record fails.
+  // source 0 starves at home A and the younger source 1 at home P behind its full queue. from source 0's reject
+  // record the link takes a request in every cycle, every second one writing a first-rejection stamp. partway
+  // through, P takes one queued request so that source 1 commits there, or in the drop rounds source 1 is admitted
+  // at home D and its pick at P is dropped. a probe of source 0 rejected more than the bound after the record fails.
   task automatic test_commit_across_homes();
     int rounds;
+    string name[2];
     int role[HOMES];
     int home_a;
     int home_b;
@@ -2188,164 +2189,176 @@
     int longest;
     int over;
     rounds = 160;
-    watchdog_cycles = now + 2000 * rounds + 30000;
-    longest = 0;
-    over = 0;
+    name = '{"commit across homes", "drop across homes"};
+    watchdog_cycles = now + 2000 * 2 * rounds + 30000;
 
-    for (int round = 0; round < rounds; round++) begin
-      int first_gap;
-      int second_gap;
-      int grant_delay;
-      int wait_cycles;
-      int admitted;
-      int issued;
-      int sent;
-      int next_probe;
-      longint start;
-      longint last_rejected;
-      longint home_p_took;
-      bit granted;
-      string what;
+    for (int drop = 0; drop < 2; drop++) begin
+      longest = 0;
+      over = 0;
+      for (int round = 0; round < rounds; round++) begin
+        int first_gap;
+        int second_gap;
+        int grant_delay;
+        int wait_cycles;
+        int admitted;
+        int issued;
+        int sent;
+        int next_probe;
+        longint start;
+        longint last_rejected;
+        longint resolved;
+        int leaving;
+        bit granted;
+        string what;
 
-      // homes drawn afresh each round
-      foreach (role[h])
-        role[h] = h;
-      role.shuffle();
-      home_a = role[0];
-      home_b = role[1];
-      home_d = role[2];
-      home_p = role[3];
-      home_q = role[4];
-      foreach (homes[h]) begin
-        homes[h].latency = 4;
-        homes[h].jitter = 0;
-        homes[h].shared_total = 16;
-        homes[h].reserved_total = 2;
-        homes[h].hold_responses = 0;
-      end
-      homes[home_a].shared_total = MAX_SHARED_CREDITS;
-      homes[home_a].reserved_total = MAX_RESERVED_CREDITS;
-      homes[home_b].hold_responses = 1;
-      homes[home_d].shared_total = MAX_SHARED_CREDITS;
-      homes[home_d].reserved_total = MAX_RESERVED_CREDITS;
-      homes[home_d].latency = 1;
-      homes[home_d].jitter = 1;
-      homes[home_p].shared_total = 0;
-      homes[home_p].reserved_total = MAX_RESERVED_CREDITS;
-      homes[home_p].hold_responses = 1;
-      homes[home_q].shared_total = 0;
-      homes[home_q].reserved_total = MAX_RESERVED_CREDITS;
-      homes[home_q].hold_responses = 1;
-      if (round == 0) begin
-        bring_up();
-        configure(REG_SOURCE_QUOTA, 8);
-        configure(REG_STARVE_THRESHOLD, 2);
-        configure(REG_INFLIGHT_WINDOW, 4000);
-        configure(REG_CONTROL, 1);
-      end else begin
-        core_reset();
-        wait_credits();
-      end
+        // homes drawn afresh each round
+        foreach (role[h])
+          role[h] = h;
+        role.shuffle();
+        home_a = role[0];
+        home_b = role[1];
+        home_d = role[2];
+        home_p = role[3];
+        home_q = role[4];
+        foreach (homes[h]) begin
+          homes[h].latency = 4;
+          homes[h].jitter = 0;
+          homes[h].shared_total = 16;
+          homes[h].reserved_total = 2;
+          homes[h].hold_responses = 0;
+        end
+        homes[home_a].shared_total = MAX_SHARED_CREDITS;
+        homes[home_a].reserved_total = MAX_RESERVED_CREDITS;
+        homes[home_b].hold_responses = 1;
+        homes[home_d].shared_total = MAX_SHARED_CREDITS;
+        homes[home_d].reserved_total = MAX_RESERVED_CREDITS;
+        homes[home_d].latency = 1;
+        homes[home_d].jitter = 1;
+        homes[home_p].shared_total = 0;
+        homes[home_p].reserved_total = MAX_RESERVED_CREDITS;
+        homes[home_p].hold_responses = 1;
+        homes[home_q].shared_total = 0;
+        homes[home_q].reserved_total = MAX_RESERVED_CREDITS;
+        homes[home_q].hold_responses = 1;
+        if (round == 0 && drop == 0) begin
+          bring_up();
+          configure(REG_SOURCE_QUOTA, 8);
+          configure(REG_STARVE_THRESHOLD, 2);
+          configure(REG_INFLIGHT_WINDOW, 4000);
+          configure(REG_CONTROL, 1);
+        end else begin
+          core_reset();
+          wait_credits();
+        end
 
-      // source 0 at its quota, the queues of P and Q full
-      for (int i = 0; i < 8; i++)
-        send_expect(0, home_b, EXPECT_ADMITTED, 0, serial);
-      for (int source = 2; source < 10; source++)
+        // source 0 at its quota, the queues of P and Q full
         for (int i = 0; i < 8; i++)
-          send_expect(source, source < 6 ? home_p : home_q, EXPECT_ADMITTED, 0, serial);
-      while (link.pending.size() > 0)
-        step();
-      step(20);
+          send_expect(0, home_b, EXPECT_ADMITTED, 0, serial);
+        for (int source = 2; source < 10; source++)
+          for (int i = 0; i < 8; i++)
+            send_expect(source, source < 6 ? home_p : home_q, EXPECT_ADMITTED, 0, serial);
+        while (link.pending.size() > 0)
+          step();
+        step(20);
 
-      // source 0 rejected, source 1 starved, then source 0 starved
-      first_gap = 3 + $urandom % 18;
-      second_gap = 150 + $urandom % 251;
-      grant_delay = $urandom % 241;
-      send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
-      wait_outcome(serial, "commit across homes: source 0 rejected");
-      step(first_gap);
-      send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
-      send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
-      wait_outcome(serial, "commit across homes: source 1 starving");
-      step(second_gap);
-      send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
-      wait_outcome(serial, "commit across homes: source 0 starving");
-      start = now;
+        // source 0 rejected, source 1 starved, then source 0 starved
+        first_gap = 3 + $urandom % 18;
+        second_gap = 150 + $urandom % 251;
+        grant_delay = $urandom % 241;
+        send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
+        wait_outcome(serial, {name[drop], ": source 0 rejected"});
+        step(first_gap);
+        send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
+        send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
+        wait_outcome(serial, {name[drop], ": source 1 starving"});
+        step(second_gap);
+        send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
+        wait_outcome(serial, {name[drop], ": source 0 starving"});
+        start = now;
 
-      // a request in every cycle, with a probe of source 0 about every 12
-      probes.delete();
-      taken.delete();
-      issued = 0;
-      sent = 0;
-      next_probe = 10 + $urandom % 5;
-      admitted = -1;
-      last_rejected = start;
-      home_p_took = -1;
-      granted = 0;
-      while (admitted < 0 && now < start + 2000) begin
-        while (link.pending.size() < 2) begin
-          if (issued == next_probe) begin
-            send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 1, serial);
-            probes.push_back(serial);
-            next_probe += 10 + $urandom % 5;
-          end else begin
-            int pair;
-            pair = sent - 54;
-            if (sent < 54)
-              send_expect(10 + sent, home_q, CAUSE_QUEUE_FULL, 0, serial);
-            else if (pair % 2 == 0)
-              send_expect(10 + (pair / 2) % 54, home_d, EXPECT_ADMITTED, 0, serial);
+        // a request in every cycle, with a probe of source 0 about every 12
+        probes.delete();
+        taken.delete();
+        issued = 0;
+        sent = 0;
+        next_probe = 10 + $urandom % 5;
+        admitted = -1;
+        last_rejected = start;
+        resolved = -1;
+        leaving = -1;
+        granted = 0;
+        while (admitted < 0 && now < start + 2000) begin
+          while (link.pending.size() < 2) begin
+            if (issued == next_probe) begin
+              send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 1, serial);
+              probes.push_back(serial);
+              next_probe += 10 + $urandom % 5;
+            end else begin
+              int pair;
+              pair = sent - 54;
+              if (sent < 54)
+                send_expect(10 + sent, home_q, CAUSE_QUEUE_FULL, 0, serial);
+              else if (pair % 2 == 0)
+                send_expect(10 + (pair / 2) % 54, home_d, EXPECT_ADMITTED, 0, serial);
+              else
+                send_expect(10 + (pair / 2) % 54, home_q, CAUSE_QUEUE_FULL, 0, serial);
+              sent++;
+            end
+            issued++;
+          end
+          if (!granted && now >= start + grant_delay) begin
+            if (drop)
+              send_expect(1, home_d, EXPECT_ADMITTED, 0, leaving);
             else
-              send_expect(10 + (pair / 2) % 54, home_q, CAUSE_QUEUE_FULL, 0, serial);
-            sent++;
+              homes[home_p].grant(1, 0);
+            granted = 1;
           end
-          issued++;
-        end
-        if (!granted && now >= start + grant_delay) begin
-          homes[home_p].grant(1, 0);
-          granted = 1;
-        end
-        step();
-        if (home_p_took < 0 && homes[home_p].requests_seen > 0)
-          home_p_took = homes[home_p].last_request_cycle;
+          step();
+          if (resolved < 0 && !drop && homes[home_p].requests_seen > 0)
+            resolved = homes[home_p].last_request_cycle;
+          if (resolved < 0 && drop && scoreboard.requests.exists(leaving))
+            resolved = scoreboard.requests[leaving].sent_cycle;
 
-        // probes in order, rejected until one is admitted on the reservation
-        foreach (probes[i])
-          if (scoreboard.requests.exists(probes[i]))
-            taken[probes[i]] = scoreboard.requests[probes[i]].sent_cycle;
-        while (probes.size() > 0 && taken.exists(probes[0])) begin
-          if (scoreboard.requests.exists(probes[0])) begin
-            if (scoreboard.requests[probes[0]].state != REQUEST_SENT)
-              admitted = probes[0];
-            break;
+          // probes in order, rejected until one is admitted on the reservation
+          foreach (probes[i])
+            if (scoreboard.requests.exists(probes[i]))
+              taken[probes[i]] = scoreboard.requests[probes[i]].sent_cycle;
+          while (probes.size() > 0 && taken.exists(probes[0])) begin
+            if (scoreboard.requests.exists(probes[0])) begin
+              if (scoreboard.requests[probes[0]].state != REQUEST_SENT)
+                admitted = probes[0];
+              break;
+            end
+            last_rejected = taken[probes[0]];
+            void'(probes.pop_front());
           end
-          last_rejected = taken[probes[0]];
-          void'(probes.pop_front());
         end
-      end
 
-      wait_cycles = int'(last_rejected - start);
-      what = $sformatf("commit across homes round %0d", round);
-      if (verbose)
-        $display("%s: homes A %0d P %0d, gaps %0d %0d %0d, record at %0d, P took at %0d, last rejected probe at %0d",
-                 what, home_a, home_p, first_gap, second_gap, grant_delay, start, home_p_took, last_rejected);
-      if (admitted < 0)
-        report_error($sformatf("%s: source 0 has no reservation 2000 cycles after its reject record", what));
-      else if (wait_cycles > RESERVATION_BOUND) begin
-        over++;
-        report_error($sformatf("%s: source 0 rejected %0d cycles after its reject record at %0d, home %0d took at %0d",
-                               what, wait_cycles, start, home_p, home_p_took));
+        wait_cycles = int'(last_rejected - start);
+        what = $sformatf("%s round %0d", name[drop], round);
+        if (verbose)
+          $display("%s: homes A %0d P %0d, gaps %0d %0d %0d, record at %0d, %s at %0d, last rejected probe at %0d",
+                   what, home_a, home_p, first_gap, second_gap, grant_delay, start, drop ? "source 1 taken" : "P took",
+                   resolved, last_rejected);
+        if (admitted < 0)
+          report_error($sformatf("%s: source 0 has no reservation 2000 cycles after its reject record", what));
+        else if (wait_cycles > RESERVATION_BOUND) begin
+          over++;
+          report_error($sformatf("%s: source 0 rejected %0d cycles after its reject record at %0d, %s at %0d", what,
+                                 wait_cycles, start, drop ? "source 1 taken" : $sformatf("home %0d took", home_p),
+                                 resolved));
+        end
+        if (wait_cycles > longest)
+          longest = wait_cycles;
+        while (link.pending.size() > 0)
+          step();
+        step(20);
       end
-      if (wait_cycles > longest)
-        longest = wait_cycles;
-      while (link.pending.size() > 0)
-        step();
-      step(20);
+      $display("%s: %0d rounds, %0d over %0d cycles, longest wait %0d cycles", name[drop], rounds, over,
+               RESERVATION_BOUND, longest);
     end
-    $display("commit across homes: %0d rounds, %0d over %0d cycles, longest wait %0d cycles", rounds, over,
-             RESERVATION_BOUND, longest);
 
-    // the held requests go out, and source 1's reservation lapses
+    // the held requests go out, and any reservation left lapses
     foreach (homes[h])
       homes[h].hold_responses = 0;
     homes[home_p].grant(RESPONSE_SLOTS, 0);
