@@ -5,7 +5,7 @@ The plan was reviewed by reading, against the requirements, by reviewers who had
 fault shown with a concrete failing case. The fix is in the plan or the Interface page, and the covering column names
 the test or run that must show it closed. R1 to R12 came from the review, and R13 to R16 from a second reading of the
 plan. R17 to R22 were found later, by the testbench and the protocol models, and each changed the architecture as its
-fix says. R23 and R24 were found after RTL freeze by cases driven at the ports, and each changed the RTL (the plan's
+fix says. R23 to R25 were found after RTL freeze by cases driven at the ports, and each changed the RTL (the plan's
 RTL freeze section). C1 to C12 are the failing cases of run r05, the first routed pass, that changed the back end: a new clock
 tree (trunk, H-tree, taps, and leaf buffers and cloned clock gates as leaf drivers), the power grid, the ECO stage and
 CI. Run r07, the closure run on the new tree, decides those still open. D1 to D7 came from a reading of the changed
@@ -15,7 +15,7 @@ reading of r09's changes to the grid, the tree ends, the AXI clock and the ingre
 Testbench runs are named by their ``+test`` plusarg. The status column gives the result of the sign-off bench run on
 the RTL of commit a94c515 with the testbench of commit 844188a, in which all 12 runs passed, and of the runs recorded in
 runs/. R23 and R24 give the bench runs of the RTL of commit 67193cc with the testbench that added their cases, in which
-all 12 passed. That bench is built without
+all 12 passed, and R25 those of the RTL of commit 5a58f60 with the testbench of commit f9846a7. That bench is built without
 Verilator's ``--assert``, so the RTL assertions named here were checked in a separate build, which the Microarchitecture
 page describes. Model variants are those of ``make model`` in the Protocol models page, where every variant stops on its
 error.
@@ -253,6 +253,20 @@ error.
      - passes. On the RTL before the change it failed at one delay in each of the last two phases (7 errors). A
        request back to back with the use cannot show the fault at the ports, since its own rejection starts a new
        starvation.
+   * - R25
+     - The oldest eligible starved source waited past the 400-cycle bound when a younger source committed at another
+       home and left it a reserved credit free: the commit cleared every home's offers and the sweep under way, so
+       the oldest source lost one or two sweeps while stamps were written in every second cycle. A drop did the same.
+     - serious
+     - A commit or a drop clears only its home's offer, and the sweep under way is stale only for that home and only
+       if it had found the leaving source to be the oldest there. Until a sweep that is not stale ends, the home
+       keeps that offer as a guard in the home scan.
+     - ``capacity``, its commit-across-homes case, with source 0 starved at home A and source 1 committing at home P
+       0 to 240 cycles later while the link writes a stamp in every second cycle, 160 rounds, then 160 rounds in
+       which source 1 is admitted at home D instead, so that its pick at P is dropped
+     - passes, longest waits 282 and 286 cycles. On the RTL before the change 10 of the 160 commit rounds and 5 of
+       the 160 drop rounds were over 400 cycles, the longest 466 and 470. The drop itself does not show at the
+       ports, so the drop rounds do not check that one was made.
    * - C1
      - Clock insertion delay. The tree builder's leaf trees and the delay chains that balanced them put the mean
        register clock arrival at 422.9 ps at SS aged, where the plan allows about 300 ps. The aged late and early

@@ -61,10 +61,11 @@ must open every gate, and the flow's own timing, where ``scan_en`` is free, then
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. The cell area, the area that the scan swap adds (each
-``DFFHQNxN`` becomes an ``SDFHxN``) and the macro area together fill 52 % of the core. The core is 1.5 times as wide as
-it is high. Its height is a whole number of row pairs, so that its width is a whole number of sites. The die adds
-1.08 um above and below the core and 1.62 um on either side, which keeps the die at 1.5:1 as well.
+The outline was fixed at RTL freeze from the netlist of that time. Its cell area, the area that the scan swap adds
+(each ``DFFHQNxN`` becomes an ``SDFHxN``) and the macro area together filled 52 % of the core. The core is 1.5 times as
+wide as it is high, 295 row pairs (159.30 um) high and 238.95 um wide, so that its width is a whole number of sites. The
+floorplan keeps that core for later netlists and reports their share of it. The die adds 1.08 um above and below the
+core and 1.62 um on either side, which keeps the die at 1.5:1 as well.
 
 Macros are found by query on their instance names and placed from the data flow.
 

@@ -193,25 +193,32 @@ count clear pending, and whose remembered home had a reserved credit free, compe
 each sweep the oldest such source of each home becomes that home's offer, replacing the offer of the sweep before.
 
 An offer must rest on one state of the shared conditions that it tests. A home publishes no offer from a sweep during
-which its reserved credit was not free in some cycle, or a commit was made at that home, because the sources read
-before the change were judged on another state. A credit that frees partway through a sweep would otherwise leave out
-the sources read before it, which are the lower-numbered ones. No home publishes an offer from a sweep during which the
-threshold or the enable changed, a pick was dropped, or a commit left its home with a reserved credit free. After a
-drop or such a commit the next oldest source of that home is unknown, and the other homes' offers could pass it, so
-those offers are cleared as well. The home's credit after a commit is seen in the registered credit state two cycles
-later. A commit that takes a home's last free reserved credit leaves the other homes' offers in place, because no other
-source of that home is eligible then.
+which its reserved credit was not free in some cycle, because the sources read before the change were judged on another
+state. A credit that frees partway through a sweep would otherwise leave out the sources read before it, which are the
+lower-numbered ones. No home publishes an offer from a sweep during which the threshold or the enable changed.
+
+A source leaves its home's offers when its pick commits or is dropped, and that home's offer is cleared. If the sweep
+under way has found the source to be the oldest there, the next oldest of the sources read before then is unknown, and
+the sweep is stale for that home unless a later read there ranks ahead of the source that left. A stale sweep publishes
+no offer for the home. The read made in the cycle of a commit was judged before the reservation was set, so it is
+discarded, and every later read sees the reservation. The other homes keep their offers and their sweep.
+
+Until a sweep that is not stale for it ends, a home that a source left keeps that source's offer as a guard. The home's
+unknown sources rank behind it, and an offer of another home that ranks behind the guard could pass them. The guard
+therefore competes in the scan like an offer, with the home's reserved credit and slot, and a round whose oldest entry
+is a guard picks nothing. A source older than the one that left is not held back.
 
 The offers are compared one home a cycle, so a pick is made every eight cycles. A round tests the reserved credits and
 queue slots of every home as they stood in the cycle before its first, so a credit or slot that frees partway through
 cannot favour the homes scanned after it. The scan of the homes starts again at home 0 in the cycle in which a sweep
-replaces the offers, after a commit and after offers are cleared, and a partly scanned round is dropped, because it
-could hold an offer that is gone or miss the new offers of the homes that it had passed. The oldest offer of a home
+replaces the offers and after a commit or a drop, and a partly scanned round is dropped with the pick, because it
+could hold an offer that is gone or miss the new offers of the homes that it had passed. A pick therefore always
+belongs to the offers in place. The oldest offer of a home
 that has a reserved credit free and a free new-request queue slot is picked. If no such home has an offer, the oldest offer of a home with a reserved credit free
 is picked and waits for its slot, which it then takes in the cycle in which the slot frees, ahead of that cycle's
 admission. A free entry serves every home alike, so the scan does not look at it and only the commit waits for it.
 Otherwise an entry freed halfway through a round would favour the homes scanned after it over an older offer. A pick
-stays until it commits, is dropped or the next pick replaces it. A pick is dropped, with its home's offer, when its
+stays until it commits, is dropped, the next pick replaces it or a sweep ends. A pick is dropped, with its home's offer, when its
 source is no longer starved, holds a reservation or remembers another home, which it can only after its count was
 cleared. Such an offer comes from a sweep that read the source just before its reservation or its admission. It commits
 in a cycle in which its home still has the credit, entry and slot, and in which the source was still starved in the
@@ -227,20 +234,28 @@ saturated sources rank equal. Two unsaturated stamps are compared by the sign of
 rank equal the lower source number goes first. The sweep gives this within a home, because it reads sources in
 ascending order and keeps the first of equals, and the compare of the offers of two homes adds their source numbers.
 
-The interface gives a starved source that is the oldest eligible one its reservation within 400 cycles. The source
-may have been read by the sweep just before that moment, or the sweep under way may publish no offer for its home, so
-it is read again one sweep later, and the offers are formed only when that sweep ends, which for source 0 is 63 reads
-after its read. That is 127 reads. A commit or drop that clears the offers in the meantime leaves no pick until the
-next sweep ends, so it adds no sweep. The record and sample registers, the eight-cycle scan of the homes and the
-one-cycle check before a commit add 12 cycles, so without stamp writes the reservation is made at most 139 cycles after
-the moment. With ``+verbose`` the 12 bench runs of commit 67193cc saw 120 reservations, the latest 149 cycles after
-the moment at the pins, counted to the end of the counter read that showed it (``starvation``).
+The interface gives a starved source that is the oldest eligible one its reservation within 400 cycles. Take the
+moment in sweep N. The source may have been read in N just before that moment, or N may be stale for its home, so it
+is read again in sweep N+1, and the offers are formed only when that sweep ends, which for source 0 is 63 reads after
+its read. That is 127 reads. Every read of N+1 comes after the moment, and the source is then the oldest eligible
+one, so N+1 is not stale for its home. A source that leaves that home while N+1 is under way is younger, so it can
+be the oldest found there only before the source's own read, which then takes its place. A commit or a drop at another home leaves the
+source's offer and sweep in place. A guard that ranks ahead of the source belongs to a source that is older and no
+longer eligible, and N+1 reads that source as not eligible, so N+1 is not stale for the guard's home either and the
+guard ends with N+1. No pick outlives the end of N+1, so no commit or drop restarts the scan after it. The record and
+sample registers, the eight-cycle scan of the homes and the one-cycle check before a commit add 12 cycles, so without
+stamp writes the reservation is made at most 139 cycles after the moment, provided that the threshold and the enable
+stay as they are. With ``+verbose`` the 12 bench runs of the RTL of commit 5a58f60 and the testbench of commit e2168af
+saw 122 such reservations, the latest 149 cycles after the moment at the pins, counted to the end of the counter read
+that showed it (``starvation``).
 
 Every first-rejection stamp written in between stops the sweep for one cycle. Each of the 63 other sources can
 write one stamp, and after that a source writes a stamp only after an admission has cleared its count, so with one
 admission or rejection a cycle the link can add a stamp in every second cycle. The worst case is then about
 63 + 2 x 127 + 12 = 329 cycles, and one more for each reservation of another source that ends in the interval, of
-which there are at most 63. The bound is therefore 392 cycles.
+which there are at most 63. The bound is therefore 392 cycles. The commit-across-homes case of the ``capacity`` run
+has its link write a stamp in every second cycle while a source of another home commits or is dropped, and its longest
+wait from the reject record to the last rejected request was 286 cycles in the same runs.
 
 A reservation is in use from the cycle after its commit up to the cycle in which ``now`` equals its expiry, which makes
 ``INFLIGHT_WINDOW`` cycles. A request that uses it in that last cycle wins, and nothing is released. Otherwise the

@@ -537,6 +537,19 @@ Changes after freeze:
      - Testbench runs at the ports (design review R23 and R24): a reserved credit that freed partway through a sweep
        gave the reservation to a younger, higher-numbered source, and a source that had just used its reservation was
        given a second one from the same starvation.
+   * - 5a58f60
+     - ``escalation``: a commit or a drop clears only its home's offer, and makes the sweep under way stale for that
+       home only if the sweep had found the leaving source to be the oldest there and no later read ranks ahead of it.
+       The read judged in the cycle of a commit is discarded. Until a sweep that is not stale for it ends, the home
+       keeps the leaving source's offer as a guard that competes in the home scan, and a round whose oldest entry is
+       a guard picks nothing. A sweep end clears the pick.
+     - Testbench run at the ports (design review R25): a commit at one home that left it a reserved credit free
+       cleared every home's offers and the sweep under way, so the oldest eligible source of another home waited past
+       the 400-cycle bound of the Interface page.
+   * - 6aa7006
+     - Floorplan: the core keeps the outline of RTL freeze, 238.95 by 159.30 um.
+     - The netlist of commit 5a58f60 is 58 um2 larger after synthesis, and sizing the core at 52 % of it would have
+       added a row pair and broken the frozen die.
 
 Floorplan
 ---------
@@ -545,8 +558,8 @@ Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core is a 1.5:1 rectangle, wide from east to west, at 52 % utilization of cells and macros, about 237 by 158 um
-(see `Sizes and margins`_). The flow derives it from the synthesized netlist and places every macro by query on its instance
-name. The tracker array is centred between the north and south edges, so both rows of home registers are equally far
+(see `Sizes and margins`_). It was derived from the synthesized netlist at RTL freeze, and the flow keeps that
+outline for later netlists. Every macro is placed by query on its instance name. The tracker array is centred between the north and south edges, so both rows of home registers are equally far
 from the bank select.
 
 ::
@@ -803,4 +816,4 @@ interface can catch them.
      - the compare against 2^15 does not use it; the tool's proof gave no verdict
 
 The saturation test meets the age sweep at sources 28 and 29 by exact cycle alignment, so it must be checked again if
-the sweep's timing changes. Commit 67193cc left the sweep's reads and their stalls as they were.
+the sweep's timing changes. Commits 67193cc and 5a58f60 left the sweep's reads and their stalls as they were.
