@@ -584,6 +584,7 @@ module calella_tb;
   endtask
 
   `include "calella_tests.svh"
+  `include "calella_scan_tests.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -648,11 +649,14 @@ module calella_tb;
         test_free_churn();
         next_test();
         test_commit_across_homes();
+        next_test();
+        test_pick_across_sweeps();
       end
       "contention": test_capacity(1);
       "starved_order": test_starved_order();
       "reservation_use": test_reservation_use();
       "commit_across_homes": test_commit_across_homes();
+      "pick_across_sweeps": test_pick_across_sweeps();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
