@@ -1,7 +1,12 @@
 # fourth session of the ECO round, at SS, on the round's routed database and its own extraction: a net with an input
 # over the transition limit that its driver would leave over the limit in the faster flavour too is split by a copy
 # of its driver, and only the nets that the split changes are routed again, in a session of their own
-# (flow/eco_split_route.tcl); the threshold swaps of flow/eco_vt.tcl then take what is left
+# (flow/eco_split_route.tcl); the threshold swaps of flow/eco_vt.tcl then take what is left. A logic gate or a small
+# buffer that its faster flavour leaves over the limit is sized up instead, and its nets are routed again with the
+# split ones.
+#
+# On r27's routed database an AND3x1 drove a clock gate's enable 50 um away, round the tracker macros, at 142.6 ps,
+# and 124 ps in SL, so the swaps left six pins over (runs/r27.rst).
 #
 # On r13's routed database, four inputs on scan_enable_branch_7_net (a BUFx12f with 20 leaf buffers, routed over
 # 143 um of M2 to M4) read up to 98.1 ps; the driver in SL read 93.4 ps, and a BUFx24 in SL 85.7 ps. The same net,
@@ -15,6 +20,26 @@ source flow/eco_procs.tcl
 # a net is split only with this many loads or more; the halves share the driver's input nets
 set split_loads 4
 
+# stronger sizes of a cell's master in its own flavour, weakest first, within the placement's allowed cells
+proc stronger_masters {master_name} {
+    if {![regexp {^(.*)x(\d+)_ASAP7_75t_(L|SL)$} $master_name -> base size flavour]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+        set name [get_property $cell name]
+        if {[regexp "^${base}x(\\d+)_ASAP7_75t_$flavour\$" $name -> other] && $other > $size} {
+            lappend sizes [list $other $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
+# a sized cell must leave its net this far under the limit, since its wires are routed again; where no size does, a
+# strong buffer beside the driver takes the net
+set size_margin 10.0
+set drive_buffer BUFx6f_ASAP7_75t_L
+
 proc worst_load_slew {net} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -24,6 +49,8 @@ proc worst_load_slew {net} {
 }
 
 set splits {}
+set sized {}
+set buffered {}
 set kept {}
 foreach entry [slew_violations] {
     lassign $entry pin_name limit slew
@@ -39,7 +66,37 @@ foreach entry [slew_violations] {
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     if {$driver eq "" || $loads < $split_loads ||
             !([get_property $driver is_buffer] || [get_property $driver is_inverter])} {
-        dict set kept $net_name "no buffer or inverter with $split_loads loads or more"
+        if {$driver ne "" && ([dict exists $sized [get_full_name $driver]] || [dict exists $buffered $net_name])} {
+            continue
+        }
+        set reason "no buffer or inverter with $split_loads loads or more"
+        if {$driver ne "" && [swap_allowed $driver]} {
+            set from [get_property $driver ref_name]
+            replace_cell $driver [flavour_twin $from L SL]
+            set swapped [worst_load_slew $net]
+            replace_cell $driver $from
+            if {$swapped <= $limit} {
+                dict set kept $net_name "[format %.1f $swapped] ps with its driver in SL"
+                continue
+            }
+            set reason "[format %.1f $swapped] ps with its driver in SL, and no stronger size serves"
+            foreach master [stronger_masters $from] {
+                replace_cell $driver $master
+                set resized [worst_load_slew $net]
+                if {$resized <= $limit - $size_margin} {
+                    dict set sized [get_full_name $driver] [list $from $master [format %.1f $slew] \
+                        [format %.1f $resized]]
+                    break
+                }
+                replace_cell $driver $from
+            }
+            if {[dict exists $sized [get_full_name $driver]]} {
+                continue
+            }
+            dict set buffered $net_name [list [get_full_name $driver] [format %.1f $slew]]
+            continue
+        }
+        dict set kept $net_name $reason
         continue
     }
     # the faster flavour of the driver, tried and taken back: if it brings the net under the limit, the swaps of
@@ -62,7 +119,9 @@ dict for {net_name reason} $kept {
 
 set report [open $build_dir/eco_split_placed.txt w]
 puts $report "nets_split [dict size $splits]"
-if {[dict size $splits] == 0} {
+puts $report "cells_sized [dict size $sized]"
+puts $report "nets_buffered [dict size $buffered]"
+if {[dict size $splits] == 0 && [dict size $sized] == 0 && [dict size $buffered] == 0} {
     close $report
     # nothing to split: the stage's database and parasitics are the round's
     file copy -force $build_dir/eco.odb $build_dir/eco_split.odb
@@ -95,7 +154,50 @@ dict for {net_name value} $splits {
         }
     }
 }
-# only the copies move in legalisation, so that every other cell keeps its pins under its wires
+dict for {inst_name value} $sized {
+    lassign $value from to before after
+    puts "sized $inst_name from $from to $to: $before ps, [format %.1f $after] ps estimated"
+    puts $report "size $inst_name $from $to $before $after"
+    set inst [$block findInst $inst_name]
+    lappend copies $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set changed_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name value} $buffered {
+    lassign $value driver_name before
+    lassign [[$block findInst $driver_name] getLocation] x y
+    insert_buffer -buffer_cell $drive_buffer -net $net_name -location [list [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}]] -buffer_name ${driver_name}_drive -net_name ${driver_name}_drive_net
+    # the driver now drives the buffer alone
+    set buffer NULL
+    foreach iterm [[$block findInst $driver_name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal] && [[$sink getInst] getMaster] eq [$db findMaster $drive_buffer]} {
+                    set buffer [$sink getInst]
+                }
+            }
+        }
+    }
+    if {$buffer eq "NULL"} {
+        error "no $drive_buffer after $driver_name on $net_name"
+    }
+    puts "buffered $net_name at $before ps: [$buffer getName] beside $driver_name"
+    puts $report "buffer $net_name $before $driver_name"
+    lappend copies $buffer
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set changed_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+# only the copies, the sized cells and the buffers move in legalisation, so that every other cell keeps its pins
+# under its wires
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $copies $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
