@@ -302,15 +302,19 @@ The stages after placement are ``tree``, ``cts``, ``route``, ``eco``, ``eco_spli
   input over the transition limit is split when its driver is a buffer or inverter with four loads or more and the
   driver in SL, tried and taken back, would leave it over the limit; a net that the faster flavour brings under the
   limit is left to ``eco_vt``. The split is the clock passes' own (``flow/eco_procs.tcl``): a copy of the driver beside
-  the far half of the loads. Only the copies move in legalisation. The wires of the split nets and of the driver's
-  input nets are removed and routed globally with ``global_route -start_incremental`` and ``-end_incremental``, and a
+  the far half of the loads. A net whose driver is a logic gate or a small buffer, and that the driver in SL would
+  leave over the limit, has its driver sized up in its own flavour to the weakest size that leaves the net 10 ps
+  under the limit, and where no size does, a ``BUFx6f`` placed beside the driver takes the net. On r27's database an
+  ``AND3x1`` and a ``NAND2x1`` drove clock-gate enables 40 to 50 um away, round the tracker macros, at 142.6 and
+  102.6 ps (``runs/r27.rst``). Only the copies, the sized cells and the buffers move in legalisation. The wires of the
+  split nets, of the driver's input nets and of every net on a sized cell or a buffer are removed and routed globally with ``global_route -start_incremental`` and ``-end_incremental``, and a
   session of its own (``flow/eco_split_route.tcl``) routes them in detail with every other wire in place. When the
   router stops on a pin without an access point (DRT-1231), the wires around the pin are removed and the route runs
   again, as in the round's third session. Where markers stay between a changed net and an unchanged wire, a fresh
   session removes the wires of every net that they name and routes again, at most three times; within one session
   the router laid those nets the same way again and kept the same markers (``runs/r15.rst``). The stage fails on an
   open net or on more markers than the round left, and extracts its database into ``eco_split.spef``. With no net to
-  split it passes the round's database and parasitics on unchanged. On r13's database the split of
+  split, size or buffer it passes the round's database and parasitics on unchanged. On r13's database the split of
   ``scan_enable_branch_7_net`` read 46.5 ps at most on either half, against 98.1 ps, in trials (``runs/r14.rst``).
 * ``eco_vt`` ends the round on its routed database with threshold swaps alone, which need no new wire, since the kit's L
   and SL flavours of a cell have the same LEF macro but for the implant layers. It times in two sessions on the

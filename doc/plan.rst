@@ -796,8 +796,11 @@ measured by the sign-off command's mutants, drawn over all modules and over cont
 commit 7783688 on the RTL of commit a94c515, 26 of 30 mutants over all modules (85 % needed) and 19 of 20 in control
 logic are caught, and two more are proved equivalent. With the testbench of commit aa53cde on the RTL of commit
 67193cc, 26 of 30 and all 20 in control logic are caught: the cross-home age case of the ``capacity`` run catches
-the control mutant that freezes one home's offer stamp. The survivors are listed here because no test against the
-interface can catch them.
+the control mutant that freezes one home's offer stamp. With the testbench of commit 097c72c on the RTL of commit
+5a58f60 (run r27's sign-off), 26 of 30 and all 20 are caught. The testbench of commit e2168af left one control
+mutant of the new RTL alive, ``sweep_last`` dropped from the home scan's restart, and the pick-across-sweeps case of
+the ``capacity`` run catches it by at most 26 cycles past the 400-cycle bound. The survivors are listed here because
+no test against the interface can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +815,7 @@ interface can catch them.
        response may wait would make it testable
    * - ``age_table.sv`` line 90, read enable
      - adds reads that no output uses; the tool's proof gave no verdict, so it is not shown equivalent
-   * - ``escalation.sv`` line 219, bit 8 of the age difference
+   * - ``escalation.sv`` line 223, bit 8 of the age difference
      - the compare against 2^15 does not use it; the tool's proof gave no verdict
 
 The saturation test meets the age sweep at sources 28 and 29 by exact cycle alignment, so it must be checked again if
