@@ -10,12 +10,12 @@ Each copy is built with 384 tracker entries (``ENTRIES`` reads 384). The outline
 242.19 by 161.46 um (39,104.0 um2), with a core of 238.95 by 159.30 um that the die exceeds by 1.62 um on the west and
 east sides and 1.08 um on the north and south sides. The outline in the hand-off LEF is the one to plan with.
 
-**The sign-off passes; the clock-layer requirement is open.** The hand-off database is run r26's: the flow from
-synthesis on the RTL of commit 67193cc (run r25), with the AXI clock gate put in SL by the ECO round's ``eco_vt`` of
-commit 27089f9. Its sign-off gave SIGNOFF PASS for ``calella`` (28 checks passed): setup, hold and data transition are
-met in every mode and corner. The project's own clock-layer check fails (see `Open items`_). Run r15 is the sign-off
-of the RTL before commit 67193cc. Where a figure is an earlier run's, the text or table says so, and each table names the command that gives
-its figures again.
+**The sign-off passes; the clock-layer requirement is open.** The hand-off database is run r27's: the whole flow
+from synthesis on the RTL of commit 5a58f60, with the outline kept from RTL freeze and the ECO round's ``eco_split``
+of commit c0928e0. Its sign-off gave SIGNOFF PASS for ``calella`` (27 checks passed): setup, hold and data transition
+are met in every mode and corner. The project's own clock-layer check fails (see `Open items`_). Run r26 is the
+sign-off of the RTL before commit 5a58f60. Where a figure is an earlier run's, the text or table says so, and each
+table names the command that gives its figures again.
 
 Pins
 ----
@@ -139,8 +139,8 @@ page gives the reasons for each budget and the exceptions.
 
 The insertion delay and the spread of the port registers' arrivals below come from ``make clock-arrival`` on the final
 database, with the parasitics of its hand-off SPEF. Each arrival is midway between the early and the late arrival of
-the rising edge, as the port budgets count it, and macros are left out. Every row is run r26's
-(``make clock-arrival`` on its final database).
+the rising edge, as the port budgets count it, and macros are left out. Every row is run r27's
+(``flow/clock_arrival.tcl``, the script of ``make clock-arrival``, on its final database and hand-off SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -155,36 +155,37 @@ the rising edge, as the port budgets count it, and macros are left out. Every ro
      - ``axi_clk`` mean, AXI port registers most from it (ps)
    * - ``func`` (aged)
      - SS
-     - 296.0
-     - 267.7 and 315.9
-     - 15.7
-     - 23.5
-     - 284.4, 11.2
+     - 296.6
+     - 267.5 and 312.2
+     - 20.4
+     - 21.3
+     - 277.9, 12.1
    * - ``func`` (aged)
      - FF
-     - 191.1
-     - 171.3 and 208.1
-     - 13.8
-     - 15.4
-     - 179.3, 8.1
+     - 191.0
+     - 172.4 and 202.6
+     - 14.1
+     - 14.4
+     - 176.3, 7.8
    * - ``func_fresh``
      - SS
-     - 288.1
-     - 260.5 and 307.6
-     - 15.2
-     - 22.9
-     - 276.8, 10.9
+     - 288.7
+     - 260.4 and 304.0
+     - 19.9
+     - 20.8
+     - 270.4, 11.8
    * - ``func_fresh``
      - FF
-     - 186.4
-     - 167.1 and 203.3
-     - 13.6
-     - 15.1
-     - 174.8, 8.0
+     - 186.3
+     - 168.2 and 197.7
+     - 13.8
+     - 14.1
+     - 171.9, 7.7
 
-In run r26 every register is eight stages from the pin, and the port registers lie within 23.5 ps of the mean at SS
-(r13 and r15: 22.4 ps with a mean of 293.5 ps; r11: 19.7 ps; r07: 23.4 ps; r05: 53.2 ps at the home ports, whose
-registers sat at the latest arrival of the tree builder's tree). Sign-off's port skew limit at SS is 55.6 ps.
+In run r27 every register is eight stages from the pin, and the port registers lie within 21.3 ps of the mean at SS
+(r26: 23.5 ps with a mean of 296.0 ps; r13 and r15: 22.4 ps with a mean of 293.5 ps; r11: 19.7 ps; r07: 23.4 ps; r05:
+53.2 ps at the home ports, whose registers sat at the latest arrival of the tree builder's tree). Sign-off's port skew
+limit at SS is 55.6 ps.
 
 Resets
 ------
@@ -243,6 +244,8 @@ testbench's sustained workload on the final netlist and the extracted parasitics
 counted, and the macro figures are estimates. The sign-off tool adds the specification's assumed figure for each macro
 (1.5 mW for each 128x64 macro, 0.8 mW for each smaller one, 17.4 mW for the 13) to the power of the macros' own
 Liberty views (43.0 mW), so the macro share is likely counted twice.
+
+Run r27's sign-off read 94.6 mW for the whole block. Its parts were not read, so the table gives r26's.
 
 .. list-table::
    :header-rows: 1

@@ -106,3 +106,13 @@ r25,67193cc,eco_vt,384,,22385,,,238.95x159.30,,3.1,,4.4,,0,on eco's extraction s
 r25,67193cc,signoff,384,133882,22385,,19500.7,238.95x159.30,,3.1,0,0.3,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 passed); setup +3.1 ps; hold +0.3 ps; IR 1.66 / 1.52 %; power 94.7 mW; clock_slew FAIL 45.6 ps at clock_axi_root_2/A at SS; clock_layers 1455 pieces (runs/r25.rst)
 r26,27089f9,eco_vt,384,,22385,,,238.95x159.30,,3.1,,4.4,,0,r25's eco_split database: the 10 swaps of r25 and the AXI clock gate u_axi_clk_gate.u_icg to SL; hold +4.4 ps at FF with them
 r26,27089f9,signoff,384,133882,22385,,19500.7,238.95x159.30,,3.1,0,0.5,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 passed); setup +3.1 ps; hold +0.5 ps; clock_slew PASS 43.0 ps; clock_layers 1455 pieces (runs/r26.rst)
+r27,6aa7006,synth,384,105131,22397,899,14175.6,,,,,,,,escalation mend for commits and drops (design review R25); cell area from the floorplan stage without macros
+r27,6aa7006,floorplan,384,105131,22397,899,14175.6,238.95x159.30,52.1,,,,,,outline kept from RTL freeze; 1632.7 um2 added by the scan swap
+r27,6aa7006,place,384,,22397,,,238.95x159.30,,4.1,0,-0.3,,,repair at placement; global routes -39.7 ps TNS -1975 ps
+r27,6aa7006,cts,384,134518,22397,,,238.95x159.30,,-23.7,,4.6,,not run,arrivals 318.5 / 329.5 / 338.2 ps at SS at the tree stage; 3655 hold buffers (1703 + 1947 + 5)
+r27,6aa7006,route,384,140250,22397,,,238.95x159.30,,-54.8,,,0,0,global-routing parasitics; 931 hold buffers
+r27,6aa7006,eco,384,,22397,,,238.95x159.30,,10.1,,4.3,,0,SS session: setup -30.8 ps on 197 endpoints to +10.1 ps estimated (7 clock drivers sized up; 170 cells); FF session 176 cells; hold +1.3 to +4.3 ps; full route no marker
+r27,6aa7006,eco_vt,384,,22397,,,238.95x159.30,,2.5,,4.3,,0,first pass: no net split; 8 swaps to SL; setup +2.5 ps; 6 pins still over 70 ps (124.1 ps at _184365_/ENA)
+r27,c0928e0,eco_split,384,,22397,,,238.95x159.30,,,,,,0,_102695_ AND3x1 to AND3x4; BUFx6f after _102614_; 6 nets routed again; no marker
+r27,c0928e0,eco_vt,384,,22397,,,238.95x159.30,,2.5,,4.3,,0,6 swaps to SL; setup +2.5 ps; no pin over; hold +4.3 ps at FF
+r27,c0928e0,signoff,384,134588,22397,,19534.3,238.95x159.30,,2.5,0,4.3,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (27 passed); setup +2.5 ps; hold +4.3 ps; IR 1.66 / 1.51 %; power 94.6 mW; clock_slew PASS 42.0 ps; clock_layers 1478 pieces (runs/r27.rst)

@@ -7,59 +7,55 @@ retry queues, and a source that is refused too often is given a reserved tracker
 Completions and reject records return to the adapter on a 64-bit port, and thresholds, quotas and counters sit behind
 an AXI4-Lite slave. The block is flat, on ASAP7, with 13 SRAM macros, and is closed at 900 MHz at SS with aging derates.
 
-![final design by unit, run r25](runs/r25_final_units.png)
+![final design by unit, run r27](runs/r27_final_units.png)
 
-The picture is run r25's final database (`make unit-picture STAGE=final`), whose placement and wires r26 keeps: registers coloured by unit (the flat
+The picture is run r27's final database (`make unit-picture STAGE=final`): registers coloured by unit (the flat
 netlist keeps the unit only in register names, so other cells are grey), the SRAM macros (tracker banks in the centre,
 retry queues north and south, age tables east, the reservation record west), the pins on the die edges, and the clock
-trunk, H-tree, taps and the ECO round's split buffers drawn as straight lines from each buffer to the buffers that it
-drives.
+trunk, H-tree and taps drawn as straight lines from each buffer to the buffers that it drives.
 
-**The sign-off passes; one requirement is open, so release 1.0 is not signed off.** Run r25 (`runs/r25.rst`) took
-the RTL of commit 67193cc, which mends two escalation faults (design review R23 and R24, the plan's RTL freeze
-section), through the whole flow from synthesis with the scripts of that commit, and its sign-off passed, but
-`scripts/clock_slew` read 45.6 ps at one AXI clock root's input at SS against 45 ps. Run r26 (`runs/r26.rst`) is the
-same build folder after commit 27089f9, whose `eco_vt` puts the AXI clock gate in SL, and `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `calella` (28 checks passed): setup, hold, data transition, the router's
-check, the static drop, the layout rules, LVS and every clock check of sign-off pass, as do `scripts/clock_slew` and
-the other own checks but one. The project's clock-layer check (`scripts/clock_layers`) finds 1,455 wire pieces below
-M6 on the clock nets above the leaf drivers, so the requirement that they lie on M6 and M7 is not met; it stands in
-`signoff/pending` with its figure and cause. Run r15 (`runs/r15.rst`) is the sign-off of the RTL before commit 67193cc,
-and run r18 (`runs/r18.rst`) rebuilt it byte for byte from a clean checkout.
+**The sign-off passes; one requirement is open, so release 1.0 is not signed off.** Run r27 (`runs/r27.rst`) took
+the RTL of commit 5a58f60, which mends the escalation fault R25 of the design review (the plan's RTL freeze section),
+through the whole flow from synthesis, with the outline kept from RTL freeze and the ECO round's `eco_split` of commit
+c0928e0, and `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `calella` (27 checks passed, the lock check not applicable in the clone): setup, hold,
+data transition, the router's check, the static drop, the layout rules, LVS and every clock check of sign-off pass,
+as do `scripts/clock_slew` and the other own checks but one. The project's clock-layer check (`scripts/clock_layers`)
+finds 1,478 wire pieces below M6 on the clock nets above the leaf drivers, so the requirement that they lie on M6 and
+M7 is not met; it stands in `signoff/pending` with its figure and cause. Run r26 (`runs/r26.rst`) is the sign-off of
+the RTL before commit 5a58f60, and run r15 (`runs/r15.rst`) that of the RTL before commit 67193cc, which run r18
+(`runs/r18.rst`) rebuilt byte for byte from a clean checkout.
 
 ## Targets and measured results
 
-Figures of the layout come from run r26: run r25's stages from synthesis to `eco_split` on the RTL and scripts of
-commit 67193cc (`runs/r25.rst`), then `eco_vt`, fill, final and `make signoff SIGNOFF_ARGS=--record` with the scripts of
-commit 27089f9, recorded in `runs/signoff.csv` (`runs/r26.rst`). The r15 column is the sign-off of the RTL before
-that commit: run r10's stages from synthesis to routing with the scripts of commit 70faf0e, and the ECO round, fill,
-final and sign-off with those of commit 60c5352 (`runs/r15.rst`); run r18 rebuilt it byte for byte from a clean
-checkout of commit cb3f83f (`runs/r18.rst`).
+Figures of the layout come from run r27: the whole flow from synthesis in a clean clone of commit 6aa7006 (the RTL of
+commit 5a58f60), the stages from `eco_split` on again with the script of commit c0928e0, and `make signoff
+SIGNOFF_ARGS=--record` on the testbench of commit 097c72c, recorded in `runs/signoff.csv` (`runs/r27.rst`). The r26
+column is the sign-off of the RTL of commit 67193cc (`runs/r25.rst`, `runs/r26.rst`).
 
-| target | specification | measured (r26) | r15 | source |
+| target | specification | measured (r27) | r26 | source |
 |---|---|---|---|---|
-| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r26 |
+| dispatch rate | 1000 per 1000 cycles | 1000 | 1000 | `bench_dispatch_per_kcycle` in the sign-off of r27 |
 | home accept rate | 750 per 1000 cycles | 750 | 750 | `bench_accept_per_kcycle`, same run |
 | link port to home port, uncontended | at most 7 cycles | 5 | 5 | `bench_link_to_home_cycles`, same run |
-| rates at 384 and 512 entries | hold over the range | 1000 and 750 at both; met | 1000 and 750 at both (testbench of 9bf0e68) | `make rates` on the RTL and testbench of commit 67193cc, judged by `scripts/check_rates` |
-| coverage | 90 % of lines and branches | 99.5 % of lines, 99.5 % of branches | same | sign-off of r26 |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 20 of 20 (100 %) with the testbench of commit aa53cde (r25's sign-off, with the testbench of 380771a: 19 of 20) | 26 of 30, 19 of 20 | sign-off of r26 |
-| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +3.1 ps at SS in `func` (`u_link_ingress.skid_count[0]_reg` to the enable of clock gate `_182988__clone_16`); met | +4.3 ps | sign-off of r26 |
-| hold in every mode and corner | met | +0.5 ps (shift, FF, `link_req_hdr[104]` to `u_link_ingress.port_header[104]_reg`; func at FF +0.7 ps on the same path); met | +1.5 ps | sign-off of r26 |
-| clock insertion | about 300 ps at SS aged | mean 296.0 ps at SS in `func` on the final database; 8 stages to every register | mean 293.5 ps | `make clock-arrival` on r26 |
-| tree-stage hold buffers | about 2 % of instances | 3,791 (2.8 % of 133,540) | 3,647 (2.7 %) | r25 clock tree stage |
-| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r26 |
-| data transition | 70 ps | none over in any mode and corner; met | same | sign-off of r26 |
-| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r26 |
-| clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 43.0 ps at SS at `u_link_ingress.entry_source[240]_reg/CLK`; met (r25: 45.6 ps at `clock_axi_root_2/A` at SS) | none over, worst 44.6 ps | `scripts/clock_slew` on r26's final database |
-| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,455 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,522 | `scripts/clock_layers` on r26's final database; the route stage's own checks for r23 and r24 |
-| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r26 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | same | sign-off of r26 |
-| power | from the workload's activity | 94.7 mW (macros as their views and assumed figures state) | 94.6 mW | sign-off of r26 |
-| SLVT share | at most 25 % of cells | 2.08 % (2,788 of 133,882) | 1.91 % | `scripts/slvt_share` on r26's final database |
-| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um; die 242.19 x 161.46 um, 39,104 um2 | same | `die_area_um2` in the sign-off of r26 |
-| scan | 8 chains, with clock gating | 8 chains of 2,790 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,785 to 2,798 flops | `scripts/scan_flush` on r26's final database |
-| size | about 50,000 cells (estimate) | 104,100 cells, 22,385 flops after synthesis | 103,895 cells, 22,346 flops | `synth_cells` in the sign-off of r26 |
+| rates at 384 and 512 entries | hold over the range | 1000 and 750 at both; met | 1000 and 750 at both (RTL of 67193cc) | `make rates` on the RTL of commit 5a58f60 and the testbench of commit 097c72c, judged by `scripts/check_rates` |
+| coverage | 90 % of lines and branches | met (the percentages were not read for r27) | 99.5 % of lines, 99.5 % of branches | sign-off of r27 |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 (86.7 %), 20 of 20 (100 %) with the testbench of commit 097c72c | 26 of 30, 20 of 20 | sign-off of r27 |
+| core clock, SS 0.63 V 100 C, aged | 1111 ps, setup met | +2.5 ps at SS; met (the path was not read) | +3.1 ps | sign-off of r27 |
+| hold in every mode and corner | met | +4.3 ps; met (the path was not read) | +0.5 ps | sign-off of r27 |
+| clock insertion | about 300 ps at SS aged | mean 296.6 ps at SS in `func` on the final database; 8 stages to every register | mean 296.0 ps | `flow/clock_arrival.tcl` on r27 |
+| tree-stage hold buffers | about 2 % of instances | 3,655 (2.7 % of 134,518) | 3,791 (2.8 %) | r27 clock tree stage |
+| routing | M1 to M7 signals, M8 and M9 supply | no overflow; no marker, no open, no short | same | sign-off of r27 |
+| data transition | 70 ps | none over in any mode and corner; met | same | sign-off of r27 |
+| clock checks of sign-off | every clock pin within limits | pass | pass | sign-off of r27 |
+| clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 42.0 ps at SS at `clock_end_44/A`; met | none over, worst 43.0 ps | `scripts/clock_slew` on r27's final database |
+| clock nets above the leaves on M6 and M7 | no segment below M6 | 1,478 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,455 | `scripts/clock_layers` on r27's final database; the route stage's own checks for r23 and r24 |
+| layout rules | no deck violation | pass; LVS passes | pass | sign-off of r27 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.51 % VSS | 1.66 %, 1.52 % | sign-off of r27 |
+| power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.7 mW | sign-off of r27 |
+| SLVT share | at most 25 % of cells | 1.88 % (2,529 of 134,588) | 2.08 % | `scripts/slvt_share` on r27's final database |
+| outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um, kept from RTL freeze (52.1 % at floorplan); die 242.19 x 161.46 um, 39,104 um2 | same (51.9 %) | `die_area_um2` in the sign-off of r27 |
+| scan | 8 chains, with clock gating | 8 chains of 2,792 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,790 to 2,808 flops | `scripts/scan_flush` on r27's final database |
+| size | about 50,000 cells (estimate) | 105,118 cells, 22,397 flops after synthesis | 104,100 cells, 22,385 flops | `synth_cells` in the sign-off of r27 |
 | CI time | about 20 minutes | 1,338 s (22.3 minutes) in a clean clone of commit aa53cde here with an empty HOME; 2,265 s (37.8 minutes) in CI's run of the last landing (commit 1fd2e66) | 1,225 s in CI's run of commit 8a4b490 | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
@@ -68,7 +64,12 @@ entry, dominate. Macro timing rests on typical-only views, so every slack figure
 
 ## Closed and open
 
-Closed in r26: clock transition at the AXI clock roots, which r25 left 0.6 ps over, by the swap of the AXI clock gate
+Closed in r27: the escalation fault R25 of the design review (the plan's RTL freeze section), in which a commit or a
+drop at one home cleared every home's offers and held the oldest eligible source of another home past the 400-cycle
+bound. The commit-across-homes case of the `capacity` run fails on the RTL before commit 5a58f60 in its commit and its
+drop rounds and passes after it. The whole flow ran again from synthesis, and the ECO round's `eco_split` now sizes up
+or buffers a logic driver that its SL twin leaves over the transition limit, which two clock-gate enables needed in
+r27 (`runs/r27.rst`). Closed in r26: clock transition at the AXI clock roots, which r25 left 0.6 ps over, by the swap of the AXI clock gate
 to SL in `eco_vt`. Closed in r25: the two escalation faults R23 and R24 of the design review (the plan's RTL freeze section), each with
 a case in the bench that fails on the RTL before commit 67193cc. The whole flow ran again from synthesis on the
 changed RTL, and the ECO round closed it without a change to its scripts: setup +3.1 ps at SS, hold +0.3 ps at FF, no
@@ -81,7 +82,7 @@ sign-off, the layout rules, port buffers, scan enable timing in the shift modes,
 
 Open, in `signoff/pending`:
 
-- 1,455 wire pieces below M6 on the clock nets above the leaves in the default flow (r15: 1,522), most on the tap
+- 1,478 wire pieces below M6 on the clock nets above the leaves in the default flow (r26: 1,455; r15: 1,522), most on the tap
   nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
   the clock cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in
   islands round their cells, mends the jogs below M6 in rounds that keep every earlier jog blocked, routes the signal
@@ -101,7 +102,7 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   of commit aa53cde took 1,338 s here. Most of it is synthesis and timing-driven global placement. A
   placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
-- Tree-stage hold buffers are 2.8 % of the instances in r25 (2.7 % in r15) against about 2 %.
+- Tree-stage hold buffers are 2.7 % of the instances in r27 (2.8 % in r25, 2.7 % in r15) against about 2 %.
 - The escalation unit does not pick the oldest starved source among sources that have all waited 2^15 cycles (36.4 us
   at 900 MHz) or more. Their ages rank equal and the lower source number goes first (Interface page, Throttling and
   escalation), so the requirement that the oldest starved source is picked is met only below that age. Sustained
@@ -120,13 +121,17 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   in flight when a reset acts is lost, so the requirement that no port accepts a transfer while the logic behind it is
   in reset is met only if that last cycle is not counted as in reset. Ready gated by the synchronized reset would close
   it; no such change has been made.
+- The commit-across-homes case detects a wait past the bound only to within its probe interval of 10 to 14 cycles,
+  and on the RTL before the change only 3 to 6 % of its rounds go over, so a seed that shows nothing is possible. A
+  drop does not show at the ports, so its drop rounds do not check that one was made. The pick-across-sweeps case
+  catches its control mutant by at most 26 cycles past the bound, in a few of its 48 rounds.
 - Four drawn mutants survive, none of them in control logic. The specification's Verification section lists them,
   with the reason that no test at the interface catches them.
-- `make script-cases` ran on r15's final database, not on r25's or r26's (every one of its 13 bad inputs was caught; the
-  clock-slew case fails with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught
+- `make script-cases` ran on r15's final database, not on r25's, r26's or r27's (every one of its 13 bad inputs was
+  caught; the clock-slew case fails with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught
   on a database that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes.
-  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's and r26's views `make views-check`
-  passed in all four modes.
+  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's, r26's and r27's views the views
+  check passed in all four modes. `make clock-layer-report` was not run on r27.
 
 ## Using the repository
 
@@ -194,10 +199,11 @@ signoff`, since CI builds no routed layout.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The release database is run r26's: the RTL of commit 67193cc from synthesis to
-`eco_split` with that commit's scripts, then `eco_vt`, fill and final with those of commit 27089f9, checked by `make
-signoff SIGNOFF_ARGS=--record`, whose verdict was SIGNOFF PASS for `calella` (28 checks passed), with the figures in
-`runs/signoff.csv` and in the table above (`runs/r25.rst`, `runs/r26.rst`). What is open is the list above, which
-matches `signoff/pending`: the project's clock-layer check, 1,455 pieces below M6. `signoff run --release` was not
-run, since `signoff/pending` is not empty. `make views-check` passed on r26's views in all four modes. Run r15 is the release database of the RTL before commit 67193cc, and run r18 rebuilt it byte for byte from a
-clean checkout (`runs/r18.rst`).
+Release 1.0 is not signed off. The release database is run r27's: the RTL of commit 5a58f60 from synthesis with the
+scripts of commit 6aa7006, and the stages from `eco_split` on with those of commit c0928e0, checked by `make signoff
+SIGNOFF_ARGS=--record`, whose verdict was SIGNOFF PASS for `calella` (27 checks passed), with the figures in
+`runs/signoff.csv` and in the table above (`runs/r27.rst`). What is open is the list above, which matches
+`signoff/pending`: the project's clock-layer check, 1,478 pieces below M6. `signoff run --release` was not run, since
+`signoff/pending` is not empty. `scripts/views_check` passed on r27's views in all four modes. Run r26 is the release
+database of the RTL before commit 5a58f60, run r15 that of the RTL before commit 67193cc, and run r18 rebuilt r15 byte
+for byte from a clean checkout (`runs/r18.rst`).
