@@ -5,8 +5,8 @@ Run r27 is the whole flow from synthesis in a clean clone of commit 6aa7006, wit
 commit 5a58f60 (design review R25, the plan's RTL freeze section), the outline kept from RTL freeze, and the corrected
 comment in ``constraints/reset.sdc``, which every stage's key hashes. ``make final views`` started at 22:42 UTC. The
 ECO round's ``eco_vt`` left six pins over the transition limit, so the run was stopped at its views, and the stages
-from ``eco_split`` on ran again with the script of commit c0928e0. The clone was then brought to commit c0928e0 (testbench of commit 097c72c) for
-``make signoff SIGNOFF_ARGS=--record``, whose bench, coverage and mutant checks read that commit's testbench.
+from ``eco_split`` on ran again with the script of commit c0928e0. ``make signoff SIGNOFF_ARGS=--record`` then ran in
+the clone at commit c0928e0, whose testbench is that of commit 097c72c.
 
 Stages
 ------
