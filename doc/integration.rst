@@ -385,8 +385,8 @@ from ``clk``, its driver, and its wire length on each layer. The report then lis
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
 ends with the check's verdict line. ``runs/r15_clock_layers.txt`` is an excerpt of it on r15's final database, which
-fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). The check on r26's
-final database counts 1,455; the report itself was not written for r26.
+fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). The check on r27's
+final database counts 1,478 (r26: 1,455); the report itself was not written for r26 or r27.
 
 Grade set-up
 ------------
@@ -437,9 +437,9 @@ the clock insertion, which is set against the plan's aim.
    * - item
      - figure and state
    * - clock layers
-     - r26: 1,455 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets (r15:
-       1,522). With the clock-island route stage (``CLOCK_ISLANDS=1``) run r23's routed database had none and passed
+     - r27: 1,478 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets (r26:
+       1,455; r15: 1,522). With the clock-island route stage (``CLOCK_ISLANDS=1``) run r23's routed database had none and passed
        LVS, and run r24's had 1 after four mending rounds and none after a fifth in a trial. Neither has been through
-       the ECO round and sign-off, and the delivered views come from r26 (``runs/r23.rst``, ``runs/r24.rst``)
+       the ECO round and sign-off, and the delivered views come from r27 (``runs/r23.rst``, ``runs/r24.rst``)
    * - clock insertion
-     - 330 ps at the median at SS at the tree stage, 296.0 ps mean on r26's final database, against about 300 ps
+     - 329.5 ps at the median at SS at the tree stage, 296.6 ps mean on r27's final database, against about 300 ps
