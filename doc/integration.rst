@@ -437,7 +437,7 @@ the clock insertion, which is set against the plan's aim.
    * - item
      - figure and state
    * - clock layers
-     - r27: 1,478 wire pieces of clock nets above the leaf drivers lie below M6, most of them on the tap nets (r26:
+     - r27: 1,478 wire pieces of clock nets above the leaf drivers lie below M6 (r26:
        1,455; r15: 1,522). With the clock-island route stage (``CLOCK_ISLANDS=1``) run r23's routed database had none and passed
        LVS, and run r24's had 1 after four mending rounds and none after a fifth in a trial. Neither has been through
        the ECO round and sign-off, and the delivered views come from r27 (``runs/r23.rst``, ``runs/r24.rst``)

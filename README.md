@@ -82,8 +82,8 @@ sign-off, the layout rules, port buffers, scan enable timing in the shift modes,
 
 Open, in `signoff/pending`:
 
-- 1,478 wire pieces below M6 on the clock nets above the leaves in the default flow (r26: 1,455; r15: 1,522), most on the tap
-  nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
+- 1,478 wire pieces below M6 on the clock nets above the leaves in the default flow (r26: 1,455; r15: 1,522), in r15's report most
+  on the tap nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
   the clock cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in
   islands round their cells, mends the jogs below M6 in rounds that keep every earlier jog blocked, routes the signal
   nets round those wires, and repairs clock transition on the global routes and again on the first signal route's
