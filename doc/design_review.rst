@@ -224,7 +224,8 @@ error.
        the place to the link request lets that request take it each time, so a home whose queue stays full never gets
        a reservation.
      - serious
-     - Escalation takes the last free entry or queue place when a link request wants it in the same cycle.
+     - Escalation takes the last free entry or queue place when a link request wants it in the same cycle, in the
+       cycles in which its pick can claim (the Interface page, Where requests meet).
      - ``contention``, in which the starved source of home 3 asks in every cycle as the last place frees, the request
        of that cycle is rejected for its full queue, and a later one is admitted on the reservation
      - passes. The run failed until its check was changed to the settled rule, since it had expected the link request

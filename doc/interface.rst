@@ -343,8 +343,11 @@ escalation is enabled, the escalation unit picks the starved source with the old
 whose remembered home has a reserved credit free (not claimed by a waiting entry) and for which a tracker entry and a
 new-request queue slot are free. It takes one reserved credit of that home and holds one entry and one queue slot, and
 records a reservation for that source and that home. A starved source that is the oldest eligible one, with its
-home's reserved credit, an entry and a queue slot free, is given its reservation within 400 cycles. The reservation lasts at least ``INFLIGHT_WINDOW`` cycles and
-ends no more than 64 cycles later. A source holds at most one reservation. Taking the reserved credit costs no dispatch
+home's reserved credit, an entry and a queue slot free, is given its reservation within 400 cycles of that moment or of
+the last write that changed ``STARVE_THRESHOLD`` or ``CONTROL`` bit 0, whichever is later. Such a write discards the
+pass over the sources' records that is under way. A pass takes 64 cycles and one more for each first-rejection stamp
+written, so writes that change either value more often than once a pass hold off every reservation. The reservation
+lasts at least ``INFLIGHT_WINDOW`` cycles and ends no more than 64 cycles later. A source holds at most one reservation. Taking the reserved credit costs no dispatch
 slot. Clearing ``CONTROL`` bit 0 stops new reservations and leaves those already made to be used or to expire. A change
 of ``INFLIGHT_WINDOW`` applies to reservations made after it.
 
@@ -543,7 +546,11 @@ Where requests meet
    * - a tracker write and a dispatch read of the same bank in one cycle
      - the write waits in the bank's write buffer, and the entry is not dispatched before its write retires
    * - escalation and a link request want the last free entry or queue slot in one cycle
-     - escalation takes it, so that a reservation can still be made while a home's queue stays full
+     - escalation takes it if it holds a pick past the pick's first cycle, so that a reservation can still be made while
+       a home's queue stays full, and the link request takes it otherwise. A new pick is made every 8 cycles. The end
+       of a pass over the 64 sources' records, a reservation and a dropped pick each clear the pick, and escalation
+       then has no claim for the next 9 cycles. Between reservations and without first-rejection stamp writes, it has
+       no claim in 15 of every 64 cycles.
    * - a request arrives in the cycle in which its source's reservation is recorded
      - the request goes through normal admission and the reservation stays for a later request
    * - responses from several homes in one cycle

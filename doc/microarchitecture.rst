@@ -216,7 +216,8 @@ could hold an offer that is gone or miss the new offers of the homes that it had
 belongs to the offers in place. The oldest offer of a home
 that has a reserved credit free and a free new-request queue slot is picked. If no such home has an offer, the oldest offer of a home with a reserved credit free
 is picked and waits for its slot, which it then takes in the cycle in which the slot frees, ahead of that cycle's
-admission. A free entry serves every home alike, so the scan does not look at it and only the commit waits for it.
+admission, unless the pick is in its first cycle. A free entry serves every home alike, so the scan does not look at
+it and only the commit waits for it.
 Otherwise an entry freed halfway through a round would favour the homes scanned after it over an older offer. A pick
 stays until it commits, is dropped, the next pick replaces it or a sweep ends. A pick is dropped, with its home's offer, when its
 source is no longer starved, holds a reservation or remembers another home, which it can only after its count was
@@ -234,19 +235,20 @@ saturated sources rank equal. Two unsaturated stamps are compared by the sign of
 rank equal the lower source number goes first. The sweep gives this within a home, because it reads sources in
 ascending order and keeps the first of equals, and the compare of the offers of two homes adds their source numbers.
 
-The interface gives a starved source that is the oldest eligible one its reservation within 400 cycles. Take the
-moment in sweep N. The source may have been read in N just before that moment, or N may be stale for its home, so it
-is read again in sweep N+1, and the offers are formed only when that sweep ends, which for source 0 is 63 reads after
-its read. That is 127 reads. Every read of N+1 comes after the moment, and the source is then the oldest eligible
+The interface gives a starved source that is the oldest eligible one its reservation within 400 cycles of that moment
+or of the last change of the threshold or the enable, whichever is later. A change of either marks every home unsettled
+for the sweep under way, because a lowered threshold starves sources that the sweep has already read as not starved.
+Take the later of the two in sweep N. The source may have been read in N just before that moment, or N may be stale
+or unsettled for its home, so it is read again in sweep N+1, and the offers are formed only when that sweep ends,
+which for source 0 is 63 reads after its read. That is 127 reads. Every read of N+1 comes after the moment, and the source is then the oldest eligible
 one, so N+1 is not stale for its home. A source that leaves that home while N+1 is under way is younger, so it can
 be the oldest found there only before the source's own read, which then takes its place. A commit or a drop at another home leaves the
 source's offer and sweep in place. A guard that ranks ahead of the source belongs to a source that is older and no
 longer eligible, and N+1 reads that source as not eligible, so N+1 is not stale for the guard's home either and the
 guard ends with N+1. No pick outlives the end of N+1, so no commit or drop restarts the scan after it. The record and
 sample registers, the eight-cycle scan of the homes and the one-cycle check before a commit add 12 cycles, so without
-stamp writes the reservation is made at most 139 cycles after the moment, provided that the threshold and the enable
-stay as they are. With ``+verbose`` the 12 bench runs of the RTL of commit 5a58f60 and the testbench of commit e2168af
-saw 122 such reservations, the latest 149 cycles after the moment at the pins, counted to the end of the counter read
+stamp writes the reservation is made at most 139 cycles after the moment. With ``+verbose`` the 12 bench runs of the
+RTL of commit 5a58f60 and the testbench of commit e2168af saw 122 such reservations, the latest 149 cycles after the moment at the pins, counted to the end of the counter read
 that showed it (``starvation``).
 
 Every first-rejection stamp written in between stops the sweep for one cycle. Each of the 63 other sources can

@@ -212,13 +212,16 @@ has a reserved credit free and for which an entry and a new-request queue slot a
 owns every credit counter, for one reserved credit of that home as one more arbitration candidate, holds one entry and
 one queue slot by count, and records the reservation. Only that source's next request to that home can use it, and it
 is admitted whatever the quotas and queue space. Other requests of the source go through normal admission. A starved
-source that is the oldest eligible one gets its reservation within 400 cycles.
+source that is the oldest eligible one gets its reservation within 400 cycles of that moment or of the last write that
+changed ``STARVE_THRESHOLD`` or ``CONTROL`` bit 0, whichever is later.
 
 A reservation lasts at least ``INFLIGHT_WINDOW`` cycles and ends at most 64 cycles later. When it ends unused, the
 credit, the entry and the slot are released, and the source's rejection count and stamp are cleared so that a silent
 source cannot take the reservation again and again. If a request uses a reservation in the cycle in which it would be
 released, the use wins. When escalation and a link request want the last free entry or new-request queue place in the
-same cycle, escalation takes it, because a home whose queue stays full would otherwise never get a reservation.
+same cycle, escalation takes it if its pick can claim in that cycle, because a home whose queue stays full would
+otherwise never get a reservation. The pick cannot claim in about one cycle in four, and the link request then takes
+the entry or place. The Interface page's table of requests that meet gives those cycles.
 
 The remembered home is that of the first rejection, not the latest. A source whose later rejections land on a home
 without a free reserved credit would otherwise be passed at its first home without limit, as the pipeline model showed.
