@@ -245,48 +245,50 @@ counted, and the macro figures are estimates. The sign-off tool adds the specifi
 (1.5 mW for each 128x64 macro, 0.8 mW for each smaller one, 17.4 mW for the 13) to the power of the macros' own
 Liberty views (43.0 mW), so the macro share is likely counted twice.
 
-Run r27's sign-off read 94.6 mW for the whole block. Its parts were not read, so the table gives r26's.
+Run r27's sign-off read the parts below from its report's figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - part
+     - r27 sign-off, TT (mW)
      - r26 sign-off, TT (mW)
-     - r13 sign-off, TT (mW)
    * - whole block
-     - 94.7
      - 94.6
+     - 94.7
    * - macros, of which 17.4 are the assumed figures
      - 60.4
      - 60.4
    * - clock network
      - 9.9
-     - 10.0
+     - 9.9
    * - sequential cells
      - 8.8
      - 8.8
    * - combinational cells
+     - 15.5
      - 15.6
-     - 15.4
    * - leakage, within the above
      - 1.9
      - 1.9
 
-Run r11's sign-off read the same parts to the tenth of a milliwatt; run r10's (commit b600a53) read 94.5 mW for the
+Run r13's sign-off read 94.6 mW with 10.0 mW in the clock network and 15.4 mW in combinational cells, and the other
+parts as r26. Run r11's sign-off read r13's parts to the tenth of a milliwatt; run r10's (commit b600a53) read 94.5 mW for the
 whole block, and run r15's 94.6 mW, and their parts were not broken down.
 
 The specification allows a static IR drop of 2 % of each rail in all. The block's drop is measured from its M9 pins
 with the pins held ideal, and the chip's grid down to those pins drops on top of it, so the chip is left 2 % less the
-block's figure. The figures below are from the voltage files of run r10's sign-off; the sign-offs of runs r11 and r13
-read the same worst drop at the same register file (1.66 % and 1.52 %), and runs r15, r25 and r26 the same two
-percentages, whose place was not read; no other place of those runs was read.
+block's figure. The figures below are the worst terminal voltages in the voltage files of run r27's sign-off. Fill,
+tap and decap cells are left out of the standard-cell row. Runs r10, r11 and r13 read the same worst place at
+1.66 % and 1.52 %, and runs r15, r25 and r26 the same two percentages, whose place was not read. Run r10's
+standard-cell row read 1.15 % and 0.94 %.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - place (r10 sign-off)
+   * - place (r27 sign-off)
      - ``VDD`` drop
      - ``VSS`` drop
      - left for the chip's grid
@@ -295,9 +297,9 @@ percentages, whose place was not read; no other place of those runs was read.
      - 1.52 % (10.6 mV)
      - 0.34 %
    * - standard cells, worst
-     - 1.15 % (8.0 mV)
-     - 0.94 % (6.6 mV)
-     - 0.85 %
+     - 0.78 % (5.5 mV, ``clock_tap_9``)
+     - 0.95 % (6.7 mV, ``clock_tap_43``)
+     - 1.05 %
 
 Runs r05 and r07 dropped 4.67 % and 3.81 % (``VDD``) at the register files, over the whole budget. The M6 straps of
 0.544 um and the M9 straps 10.8 um apart brought the drop within it.

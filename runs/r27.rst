@@ -85,7 +85,7 @@ and wrote ``runs/signoff.csv``.
      - 94.562 mW
      - 94.7053 mW
    * - static drop
-     - 1.66 % VDD, 1.51 % VSS
+     - 1.66 % VDD, 1.52 % VSS
      - 1.66 %, 1.52 %
    * - cells after synthesis, cell area
      - 105,118, 19,534.3 um2

@@ -50,7 +50,7 @@ column is the sign-off of the RTL of commit 67193cc (`runs/r25.rst`, `runs/r26.r
 | clock transition | 45 ps in every mode and corner | none over in the twelve mode and corner pairs, worst 42.0 ps at SS at `clock_end_44/A`; met | none over, worst 43.0 ps | `scripts/clock_slew` on r27's final database |
 | clock nets above the leaves on M6 and M7 | no segment below M6 | 1,478 pieces below M6; not met (with `CLOCK_ISLANDS=1`: none on run r23's route stage database, which passed LVS but did not reach sign-off; 1 on r24's after four mending rounds, none after a fifth in a trial) | 1,455 | `scripts/clock_layers` on r27's final database; the route stage's own checks for r23 and r24 |
 | layout rules | no deck violation | pass; LVS passes | pass | sign-off of r27 |
-| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.51 % VSS | 1.66 %, 1.52 % | sign-off of r27 |
+| static IR drop | at most 2 % per rail | 1.66 % VDD, 1.52 % VSS | 1.66 %, 1.52 % | sign-off of r27 |
 | power | from the workload's activity | 94.6 mW (macros as their views and assumed figures state) | 94.7 mW | sign-off of r27 |
 | SLVT share | at most 25 % of cells | 1.88 % (2,529 of 134,588) | 2.08 % | `scripts/slvt_share` on r27's final database |
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um, kept from RTL freeze (52.1 % at floorplan); die 242.19 x 161.46 um, 39,104 um2 | same (51.9 %) | `die_area_um2` in the sign-off of r27 |
