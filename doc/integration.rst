@@ -375,7 +375,7 @@ and clocks nothing behind it, so the check counts the unconstrained endpoints at
 prints their number; sign-off times these registers itself. On r05's views every session passed, with 18,865 such
 endpoints in each shift mode. ``make views-check-cases`` spoils one view at a time (a SPEF without the net of
 ``link_req_valid``, an SDC that names ``link_req_hdr[128]``, an SDC without the output delays of ``link_req_ready``),
-and the check caught each of the three on r05's views.
+and the check caught each of the three on r05's views and on r27's.
 
 Clock-layer report
 ------------------
@@ -387,8 +387,9 @@ from ``clk``, its driver, and its wire length on each layer. The report then lis
 counts as pin access only when both its ends lie inside the outline of one cell or port on its own net, grown by 0.3 um.
 Any other piece, and any via patch away from the net's cells, counts as routing, with the cells it joins. The report
 ends with the check's verdict line. ``runs/r15_clock_layers.txt`` is an excerpt of it on r15's final database, which
-fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). The check on r27's
-final database counts 1,478 (r26: 1,455); the report itself was not written for r26 or r27.
+fails the rule with 1,522 pieces counted as routing (r11: 1,534, 1,320 of them on the tap nets). On r27's
+final database it counts 1,478 (r26: 1,455), 1,258 of them on the tap nets, 167 on the end buffers' nets and 53 above
+them.
 
 Grade set-up
 ------------

@@ -108,5 +108,34 @@ The project's own checks after it:
 ``flow/clock_arrival.tcl`` on the final database and the hand-off SPEF read a mean ``clk`` arrival of 296.6 ps at SS
 in ``func`` (r26: 296.0 ps) and ``axi_clk`` 277.9 ps (r26: 284.4 ps). ``scripts/views_check`` on r27's views passed in all four modes. ``scripts/clock_slew`` read 42.0 ps at worst at SS, at
 ``clock_end_44/A``, and 38.7 ps at FF. The clock-layer check stands in
-``signoff/pending``. ``make script-cases``, ``make views-check-cases`` and ``make clock-layer-report`` were not run
-on r27, and the worst setup and hold paths of the sign-off were not read.
+``signoff/pending``.
+
+Later reading
+-------------
+
+The sign-off's worst setup path at SS in ``func`` (+2.5 ps) runs from ``entry_header[9]_reg`` through 22 cells, six
+of them placement buffers on the fanout of one header bit, to ``u_link_ingress.source_held[199]_reg``. The launching
+register's clock arrives at 320.0 ps and the capturing one's at 253.5 ps after the period, through another end
+buffer, and 33.7 ps of that 66.5 ps come back as reconvergence pessimism. The worst hold path at FF (+4.3 ps, in
+``func`` and ``shift`` alike) ends at the read enable of ``u_retry_queue.u_south``, whose 50 ps hold time two hold
+buffers on the path cover.
+
+Run in the same clone and build folder, after the record run:
+
+.. code-block:: text
+
+   clock_layers: FAIL 1478 wires of clock nets above the leaf buffers lie below M6 (make clock-layer-report)
+   make script-cases: 13 of 13 bad inputs caught
+     clock_layers-trunk_on_m4: caught, clock_layers: FAIL 1479 wires ... below M6
+     clock_slew-weak_repeaters: caught, clock_slew: FAIL 40 pin slews over 45.0 ps
+     scan_flush-enable_tied_low: caught, scan_flush: FAIL chains 5 did not shift the pattern through
+     slvt_share-every_cell_slvt: caught, slvt_share: FAIL SLVT 100.00 % of 134588 cells, over 25 % (SL 134588)
+     (and the five check_floorplan and four check_gplace cases)
+   make views-check-cases: 3 of 3 bad inputs caught
+     missing_net: caught, views_check: fault func: parasitics: 1 unannotated drivers of loaded nets, such as link_req_valid
+     unconstrained_output: caught, views_check: fault func: check_setup: ... 1 output port missing set_output_delay. (link_req_ready)
+     unmatched_port: caught, views_check: fault func: constraints: [WARNING STA-0366] port 'link_req_hdr[128]' not found.
+
+The clock-layer case is caught on a database that already fails that check, so it shows only that one more piece
+is counted.
+

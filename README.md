@@ -56,7 +56,7 @@ column is the sign-off of the RTL of commit 67193cc (`runs/r25.rst`, `runs/r26.r
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um, kept from RTL freeze (52.1 % at floorplan); die 242.19 x 161.46 um, 39,104 um2 | same (51.9 %) | `die_area_um2` in the sign-off of r27 |
 | scan | 8 chains, with clock gating | 8 chains of 2,792 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,790 to 2,808 flops | `scripts/scan_flush` on r27's final database |
 | size | about 50,000 cells (estimate) | 105,118 cells, 22,397 flops after synthesis | 104,100 cells, 22,385 flops | `synth_cells` in the sign-off of r27 |
-| CI time | about 20 minutes | 1,338 s (22.3 minutes) in a clean clone of commit aa53cde here with an empty HOME; 2,265 s (37.8 minutes) in CI's run of the last landing (commit 1fd2e66) | 1,225 s in CI's run of commit 8a4b490 | see below |
+| CI time | about 20 minutes | 2,329 s (38.8 minutes) in a clean clone of commit 4c6a83a here with an empty HOME, 2,131 s of it synthesis to global placement; CI's run of commit b193b21 took 2,167 s | 1,225 s in CI's run of commit 8a4b490 | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -82,8 +82,8 @@ sign-off, the layout rules, port buffers, scan enable timing in the shift modes,
 
 Open, in `signoff/pending`:
 
-- 1,478 wire pieces below M6 on the clock nets above the leaves in the default flow (r26: 1,455; r15: 1,522), in r15's report most
-  on the tap nets, where the router joins leaf drivers' pins a few rows apart on M3. With `CLOCK_ISLANDS=1` the route stage moves
+- 1,478 wire pieces below M6 on the clock nets above the leaves in the default flow (r26: 1,455; r15: 1,522), 1,258 of them
+  on the tap nets in r27's report (716 on M3), where the router joins leaf drivers' pins a few rows apart. With `CLOCK_ISLANDS=1` the route stage moves
   the clock cells clear of the M6 strap pairs and of each other, routes the nets above the leaf drivers first in
   islands round their cells, mends the jogs below M6 in rounds that keep every earlier jog blocked, routes the signal
   nets round those wires, and repairs clock transition on the global routes and again on the first signal route's
@@ -98,8 +98,8 @@ Open, in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes longer than about 20 minutes: CI's run of the last landing (commit 1fd2e66) took 2,265 s, and a clean clone
-  of commit aa53cde took 1,338 s here. Most of it is synthesis and timing-driven global placement. A
+- CI takes longer than about 20 minutes: CI's run of commit b193b21 took 2,167 s, and a clean clone of commit 4c6a83a
+  took 2,329 s here. Most of it is synthesis and timing-driven global placement. A
   placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances in r27 (2.8 % in r25, 2.7 % in r15) against about 2 %.
@@ -127,11 +127,8 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   catches its control mutant by at most 26 cycles past the bound, in a few of its 48 rounds.
 - Four drawn mutants survive, none of them in control logic. The specification's Verification section lists them,
   with the reason that no test at the interface catches them.
-- `make script-cases` ran on r15's final database, not on r25's, r26's or r27's (every one of its 13 bad inputs was
-  caught; the clock-slew case fails with 32 slews over 45 ps on a database that passes the check). The clock-layer case is caught
-  on a database that fails that check already (1,523 pieces against 1,522), so it shows little until the check passes.
-  `make views-check-cases` ran on r15's views and caught each of its 3 bad inputs. On r25's, r26's and r27's views the views
-  check passed in all four modes. `make clock-layer-report` was not run on r27.
+- The clock-layer case of `make script-cases` is caught on a database that fails that check already (1,479 pieces
+  against 1,478 on r27), so it shows little until the check passes.
 
 ## Using the repository
 
@@ -166,7 +163,8 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make corner-timing STAGE=cts` | setup and hold of a stage's database with one corner loaded at a time (SS, then FF), the worst port slack of each interface and the worst 100 setup endpoints by path class |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
-`THREADS=8`. The function checks run beside the flow, which stops after global placement, on the cores that the flow
+`THREADS=8`. A clean clone of commit 4c6a83a with an empty HOME passed here in 2,329 s: the function lane
+took 625 s, the flow lane 2,131 s to global placement (30 minutes of it global placement), then 194 s for its checks. The function checks run beside the flow, which stops after global placement, on the cores that the flow
 leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its twelve
 sessions at once. A clean clone of commit aa53cde with an empty HOME passed here in 1,338 s, with other runs sharing
 the machine: the function lane took 570 s, the flow lane 1,209 s to global placement, then 124 s for its checks. CI's
