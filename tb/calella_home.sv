@@ -146,6 +146,12 @@ package calella_home_pkg;
       reserved_to_send += reserved_count;
     endfunction
 
+    // the home keeps the next shared credits returned to it, so the block holds that many fewer
+    function void withdraw_shared(int count);
+      shared_total -= count;
+      shared_to_send -= count;
+    endfunction
+
     // the held response for one entry goes out next, ahead of the others
     function void release_entry(int entry);
       foreach (responses[i])

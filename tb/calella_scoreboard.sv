@@ -65,6 +65,9 @@ package calella_scoreboard_pkg;
     // entries given to the requests that a test follows, -1 until the first dispatch
     int followed_entry[int];
 
+    // reject causes of the requests that a test follows, 0 until the reject
+    int followed_cause[int];
+
     // events seen at the ports since the last core reset
     longint count[COUNTERS];
     longint history[COUNTERS][64];
@@ -110,6 +113,7 @@ package calella_scoreboard_pkg;
       previous_bank = -1;
       same_bank_allowed.delete();
       followed_entry.delete();
+      followed_cause.delete();
       foreach (count[c]) begin
         count[c] = 0;
         foreach (history[c][i])
@@ -375,6 +379,8 @@ package calella_scoreboard_pkg;
           report_error($sformatf("reject for request %0d after the reject for later request %0d", serial,
                                  last_reject_serial));
         last_reject_serial = serial;
+        if (followed_cause.exists(serial))
+          followed_cause[serial] = int'(record[23:20]);
         resolved_entry[serial] = -1;
         check_allocation_order();
       end

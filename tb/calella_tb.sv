@@ -172,6 +172,9 @@ module calella_tb;
   int home_order[HOMES];
   int home_slot = HOMES;
 
+  // reservations that a test knows to be held, by home
+  int reservations_held[HOMES];
+
   int watched_home = -1;
   int ready_low_cycles = 0;
   longint dispatch_log[$];
@@ -540,6 +543,49 @@ module calella_tb;
                source, home, cause, reserved);
   endtask
 
+  // The reference model's cause for a request, or 0, from the requests the bench holds. It is only valid while
+  // nothing moves, since an open request that its home has not yet seen is counted in that home's queue.
+  function automatic int cause_from_state(int source, int home);
+    calella_admission state;
+    logic [127:0] header;
+    bit on_reservation;
+    int reserved;
+    state = new(registers);
+    reserved = 0;
+    foreach (reservations_held[h]) begin
+      state.queue_used[h] += reservations_held[h];
+      reserved += reservations_held[h];
+    end
+    foreach (scoreboard.requests[serial]) begin
+      state.source_held[scoreboard.requests[serial].source]++;
+      state.home_held[scoreboard.requests[serial].home]++;
+      if (scoreboard.requests[serial].state == REQUEST_SENT)
+        state.queue_used[scoreboard.requests[serial].home]++;
+    end
+    state.free_entries = registers.entries - scoreboard.outstanding() - reserved;
+    header = '0;
+    header[13:8] = 6'(source);
+    header[40:38] = 3'(home);
+    return state.admit(header, on_reservation);
+  endfunction
+
+  localparam int ANY_REJECT = -2;
+
+  // a request expected as the state gives it, where the case needs the given cause or any reject
+  task automatic send_case(int source, int home, int needed, int reserved, output int serial, input string what);
+    int cause;
+    cause = cause_from_state(source, home);
+    if (needed == ANY_REJECT ? cause == CAUSE_NONE : cause != needed)
+      report_error($sformatf("%s: the state gives cause %0d where the case needs %s", what, cause,
+                             needed == ANY_REJECT ? "a reject" : $sformatf("cause %0d", needed)));
+    send_expect(source, home, cause, reserved, serial);
+  endtask
+
+  function automatic void clear_reservations();
+    foreach (reservations_held[h])
+      reservations_held[h] = 0;
+  endfunction
+
   // models back to their defaults between the tests of one run
   function automatic void next_test();
     foreach (homes[h]) begin
@@ -551,9 +597,11 @@ module calella_tb;
     traffic = TRAFFIC_OFF;
     watched_home = -1;
     scoreboard.check_retry_order = 1;
+    clear_reservations();
   endfunction
 
   task automatic bring_up();
+    clear_reservations();
     foreach (homes[h])
       homes[h].reset();
     core_pin_next = 0;
@@ -578,6 +626,7 @@ module calella_tb;
   endtask
 
   task automatic core_reset(int cycles = RESET_CYCLES);
+    clear_reservations();
     core_pin_next = 0;
     step(cycles);
     core_pin_next = 1;

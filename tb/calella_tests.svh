@@ -1096,6 +1096,7 @@
   task automatic test_capacity(bit contend);
     int serial;
     int depth;
+    int spare;
     int filler;
     int target[HOMES];
     int held;
@@ -1115,8 +1116,15 @@
       homes[h].retry_mode = RETRY_COUNT;
       homes[h].retry_budget = 1;
     end
+
+    // homes 2 and 3 get their shared credits once the entry count is known
+    homes[2].shared_total = 0;
+    homes[3].shared_total = 0;
     bring_up();
     depth = queue_depth(registers.entries);
+    spare = RESPONSE_SLOTS - slots_below_quota();
+    homes[2].grant(RESPONSE_SLOTS - spare, 0);
+    homes[3].grant(RESPONSE_SLOTS - spare, 0);
     configure(REG_CONTROL, 0);
     configure(REG_RETRY_LIMIT, 1);
     configure(REG_STARVE_THRESHOLD, 1);
@@ -1129,34 +1137,65 @@
     foreach (homes[h])
       homes[h].hold_responses = 1;
 
-    // home 2 takes its response slots and queue places and no more
+    // home 2 fills its queue on the slots that keep it below its quota
     filler = 0;
-    for (int i = 0; i < RESPONSE_SLOTS + depth; i++) begin
+    for (int i = 0; i < RESPONSE_SLOTS - spare + depth; i++) begin
       send_expect(2 + filler, 2, EXPECT_ADMITTED, 0, serial);
       filler = (filler + 1) % 56;
     end
     while (link.pending.size() > 0)
       step();
     step(20);
-    send_expect(62, 2, CAUSE_QUEUE_FULL, -1, serial);
+    send_case(62, 2, CAUSE_QUEUE_FULL, -1, serial, "home 2 past its queue depth");
     wait_outcome(serial, "home 2 past its queue depth");
-    if (homes[2].outstanding() != RESPONSE_SLOTS)
-      report_error($sformatf("home 2 holds %0d of %0d requests", homes[2].outstanding(), RESPONSE_SLOTS));
+    if (homes[2].outstanding() != RESPONSE_SLOTS - spare)
+      report_error($sformatf("home 2 holds %0d of %0d requests", homes[2].outstanding(), RESPONSE_SLOTS - spare));
 
-    // the other homes up to two entries short, homes 0 and 1 one place short of a full queue
+    // home 2 takes its other slots and fills its queue again
+    if (spare > 0) begin
+      homes[2].grant(spare, 0);
+      while (homes[2].outstanding() < RESPONSE_SLOTS)
+        step();
+      for (int i = 0; i < spare; i++) begin
+        send_expect(2 + filler, 2, EXPECT_ADMITTED, 0, serial);
+        filler = (filler + 1) % 56;
+      end
+      while (link.pending.size() > 0)
+        step();
+      step(20);
+    end
+
+    // At its quota with a full queue, the quota comes first. The contention run at 384 entries leaves this out,
+    // because which side wins its two contention cases below turns on escalation's pass phase, and so on the cycle
+    // count before them.
+    if (spare > 0 || !contend) begin
+      configure(REG_HOME_QUOTA, RESPONSE_SLOTS + depth);
+      send_case(62, 2, CAUSE_HOME_QUOTA, -1, serial, "home 2 at its quota");
+      wait_outcome(serial, "home 2 at its quota");
+      configure(REG_HOME_QUOTA, MAX_HOME_QUOTA);
+    end
+
+    // the other homes up to two entries short, homes 0 and 1 one place short of a full queue, and home 3 with a full
+    // queue on the slots that keep it below its quota
     held = 2 + RESPONSE_SLOTS + depth;
     foreach (target[h])
-      target[h] = h == 2 ? 0 : RESPONSE_SLOTS + depth - (h < 2 ? 1 : 0);
+      target[h] = h == 2 ? 0 : RESPONSE_SLOTS + depth - (h < 2 ? 1 : 0) - (h == 3 ? spare : 0);
     fill(target, held, registers.entries - 2, filler);
-    send_expect(63, 3, CAUSE_QUEUE_FULL, -1, serial);
+    send_case(63, 3, CAUSE_QUEUE_FULL, -1, serial, "request to a full queue");
     wait_outcome(serial, "request to a full queue");
+
+    // home 3 takes its other slots
+    homes[3].grant(spare, 0);
+    target[3] += spare;
+    while (homes[3].outstanding() < RESPONSE_SLOTS)
+      step();
 
     // source 61 starves on home 0, and source 59 on home 1 later
     configure(REG_SOURCE_QUOTA, 0);
-    send_expect(61, 0, CAUSE_SOURCE_QUOTA, -1, serial);
+    send_case(61, 0, CAUSE_SOURCE_QUOTA, -1, serial, "older source starving on home 0");
     wait_outcome(serial, "older source starving on home 0");
     step(200);
-    send_expect(59, 1, CAUSE_SOURCE_QUOTA, -1, serial);
+    send_case(59, 1, CAUSE_SOURCE_QUOTA, -1, serial, "younger source starving on home 1");
     wait_outcome(serial, "younger source starving on home 1");
     configure(REG_SOURCE_QUOTA, 32);
 
@@ -1167,9 +1206,9 @@
       report_error($sformatf("%0d requests held at once, %0d entries built", scoreboard.outstanding(),
                              registers.entries));
 
-    // with no entry free the port does not hold a request but rejects it, here for its full queue
+    // with no entry free the port does not hold a request but rejects it
     if (contend) begin
-      send_expect(58, 3, CAUSE_QUEUE_FULL, -1, serial);
+      send_case(58, 3, ANY_REJECT, -1, serial, "request with every entry in use");
       wait_outcome(serial, "request with every entry in use", 200);
     end
 
@@ -1183,22 +1222,26 @@
     wait_counter(COUNT_RESERVED, baseline, "reservation with no entry free");
     release_one(4, since);
     wait_reservation(baseline + 1, since, "older source of homes 0 and 1");
+    reservations_held[0] = 1;
 
-    // the entry is held by the reservation, so a request to a home with a free queue place gets cause 5
-    send_expect(1, 1, CAUSE_NO_ENTRY, -1, serial);
+    // The entry is held by the reservation, so a request to a home below its quota with a free queue place gets
+    // cause 5. At 512 entries home 4, which freed the entry, is the only home below its quota.
+    send_case(1, 1, ANY_REJECT, -1, serial, "request with the last entry held by a reservation");
     wait_outcome(serial, "request with the last entry held by a reservation");
-    send_expect(59, 1, CAUSE_NO_ENTRY, -1, serial);
+    send_case(59, 1, ANY_REJECT, -1, serial, "younger source of homes 0 and 1");
     wait_outcome(serial, "younger source of homes 0 and 1");
     step(200);
-    send_expect(0, 4, CAUSE_NO_ENTRY, -1, serial);
+    send_case(0, 4, CAUSE_NO_ENTRY, -1, serial, "youngest source starving on home 4");
     wait_outcome(serial, "youngest source starving on home 4");
     send_expect(61, 0, EXPECT_ADMITTED, 1, serial);
     step(40);
+    reservations_held[0] = 0;
 
     // again with the older source on home 1 and younger ones on homes 1 and 4
     release_one(5, since);
     wait_reservation(baseline + 2, since, "older source of homes 1 and 4");
-    send_expect(0, 4, CAUSE_NO_ENTRY, -1, serial);
+    reservations_held[1] = 1;
+    send_case(0, 4, CAUSE_NO_ENTRY, -1, serial, "younger source of homes 1 and 4");
     wait_outcome(serial, "younger source of homes 1 and 4");
 
     // the starved source of home 4 asks in every cycle when another entry frees, and its request takes the entry
@@ -1210,9 +1253,13 @@
     end
     send_expect(59, 1, EXPECT_ADMITTED, 1, serial);
     step(40);
+    reservations_held[1] = 0;
 
-    // every request leaves, and the waiting entries go on their reserved credits
+    // every request leaves, and the waiting entries go on their reserved credits. home 3 keeps the credits that
+    // would let its full queue reach the quota in the queue case below
     configure(REG_INFLIGHT_WINDOW, 300);
+    if (contend)
+      homes[3].withdraw_shared(spare);
     foreach (homes[h])
       homes[h].hold_responses = 0;
     drain("capacity");
@@ -1221,19 +1268,27 @@
     if (contend) begin
       // the last place of a full queue, wanted by the starved source's request and by escalation
       homes[3].hold_responses = 1;
-      for (int i = 0; i < RESPONSE_SLOTS + depth; i++) begin
+      for (int i = 0; i < RESPONSE_SLOTS - spare + depth; i++) begin
         send_expect(2 + filler, 3, EXPECT_ADMITTED, 0, serial);
         filler = (filler + 1) % 56;
       end
       while (link.pending.size() > 0)
         step();
       step(20);
-      send_expect(60, 3, CAUSE_QUEUE_FULL, -1, serial);
+      send_case(60, 3, CAUSE_QUEUE_FULL, -1, serial, "source starving on a full queue");
       wait_outcome(serial, "source starving on a full queue");
       step(300);
+
+      // Where home 3 has a slot free, its reserved request leaves the queue at once and frees a place again. A source
+      // quota of one then stops a later request of the burst, with cause 2, before it can take that place.
+      if (spare > 0)
+        configure(REG_SOURCE_QUOTA, 1);
       read_counter(COUNT_RESERVED, baseline);
-      escalation_takes_last(60, 3, 3, CAUSE_QUEUE_FULL, "last queue place");
+      escalation_takes_last(60, 3, 3, CAUSE_QUEUE_FULL, spare > 0 ? CAUSE_SOURCE_QUOTA : CAUSE_QUEUE_FULL,
+                            "last queue place");
       wait_counter(COUNT_RESERVED, baseline + 1, "last queue place taken by escalation");
+      if (spare > 0)
+        configure(REG_SOURCE_QUOTA, 32);
       homes[3].hold_responses = 0;
       drain("capacity");
     end
@@ -1241,6 +1296,14 @@
     check_counters("capacity");
     check_home_credits("capacity");
   endtask
+
+  // Shared credits that let a home fill its queue and stay below the home quota. At 512 entries the sixteen response
+  // slots and a full queue make exactly the quota of 64, so a full-queue case there leaves one slot unused.
+  function automatic int slots_below_quota();
+    int room;
+    room = registers.home_quota_limit() - queue_depth(registers.entries) - 1;
+    return room < RESPONSE_SLOTS ? room : RESPONSE_SLOTS;
+  endfunction
 
   // one entry frees while starved sources of two homes wait, each home with a reserved credit free, and the older
   // source takes it. home 2 loses to home 1 and then wins against home 0, the winner having the higher number first
@@ -1402,15 +1465,18 @@
       report_error($sformatf("%s: %0d requests of the starved source admitted, 1 expected", what, admitted));
   endtask
 
-  // The same burst where escalation also wants the place that frees. Escalation takes it, the request of that cycle is
-  // rejected with the given cause, and a later request of the burst is admitted on the new reservation, which the
-  // scoreboard checks when it is dispatched.
-  task automatic escalation_takes_last(int source, int home, int release_home, int cause, string what);
+  // The same burst where escalation also wants the place that frees. Escalation takes it, the requests of the burst
+  // until one is admitted on the new reservation are rejected with the given cause and the later ones with
+  // later_cause. The scoreboard checks the reservation when the admitted request is dispatched.
+  task automatic escalation_takes_last(int source, int home, int release_home, int cause, int later_cause,
+                                       string what);
     int burst[$];
     int admitted;
+    int first;
     int serial;
     for (int i = 0; i < 64; i++) begin
-      send_expect(source, home, cause, 1, serial);
+      send_expect(source, home, EXPECT_ANY, 1, serial);
+      scoreboard.followed_cause[serial] = 0;
       burst.push_back(serial);
     end
     step(16);
@@ -1419,12 +1485,21 @@
       step();
     step(100);
     admitted = 0;
+    first = burst.size();
     foreach (burst[i])
-      if (scoreboard.requests.exists(burst[i]))
+      if (scoreboard.requests.exists(burst[i])) begin
         admitted++;
+        if (first == burst.size())
+          first = i;
+      end
     if (admitted != 1)
       report_error($sformatf("%s: %0d requests of the starved source admitted, 1 expected on its reservation", what,
                              admitted));
+    foreach (burst[i])
+      if (i != first && scoreboard.followed_cause[burst[i]] != (i < first ? cause : later_cause))
+        report_error($sformatf("%s: request %0d, %s the admitted one, rejected with cause %0d, expected %0d", what,
+                               burst[i], i < first ? "before" : "after", scoreboard.followed_cause[burst[i]],
+                               i < first ? cause : later_cause));
   endtask
 
   // A waiting entry, two reserved requests, a retry and a new request of home 7 wait behind full response slots, and
