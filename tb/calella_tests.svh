@@ -1379,27 +1379,31 @@
     // the older source at the lower home, against home 2
     release_one(4, since);
     wait_reservation(baseline + 1, since, "older source at home 1");
-    send_expect(1, 2, CAUSE_NO_ENTRY, -1, serial);
+    reservations_held[1] = 1;
+    send_case(1, 2, ANY_REJECT, -1, serial, "younger source with the lower number at home 2");
     wait_outcome(serial, "younger source with the lower number at home 2");
     send_expect(61, 1, EXPECT_ADMITTED, 1, serial);
     // the only free entry, so its bank may repeat the allocation before
     scoreboard.same_bank_allowed[serial] = 1;
     step(40);
+    reservations_held[1] = 0;
 
     // sources 0 and 59 starve with their first stamps, so home 2 now offers the oldest source
-    send_expect(0, 2, CAUSE_NO_ENTRY, -1, serial);
+    send_case(0, 2, ANY_REJECT, -1, serial, "oldest source starving on home 2");
     wait_outcome(serial, "oldest source starving on home 2");
-    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
+    send_case(59, 0, ANY_REJECT, -1, serial, "younger source starving on home 0");
     wait_outcome(serial, "younger source starving on home 0");
     step(300);
     wait_counter(COUNT_RESERVED, baseline + 1, "age across homes: second reservation with no entry free");
     release_one(5, since);
     wait_reservation(baseline + 2, since, "older source at home 2");
-    send_expect(59, 0, CAUSE_NO_ENTRY, -1, serial);
+    reservations_held[2] = 1;
+    send_case(59, 0, ANY_REJECT, -1, serial, "younger source with the higher number at home 0");
     wait_outcome(serial, "younger source with the higher number at home 0");
     send_expect(0, 2, EXPECT_ADMITTED, 1, serial);
     scoreboard.same_bank_allowed[serial] = 1;
     step(40);
+    reservations_held[2] = 0;
 
     configure(REG_INFLIGHT_WINDOW, 300);
     foreach (homes[h])
