@@ -14,6 +14,7 @@
     longint taken[int];
     int longest;
     int over;
+    int depth;
     rounds = 48;
     void'($value$plusargs("sweep_rounds=%d", rounds));
     watchdog_cycles = now + 2500 * rounds + 20000;
@@ -55,6 +56,7 @@
       homes[home_d].jitter = 1;
       if (round == 0) begin
         bring_up();
+        depth = queue_depth(registers.entries);
         configure(REG_SOURCE_QUOTA, 8);
         configure(REG_STARVE_THRESHOLD, 2);
         configure(REG_INFLIGHT_WINDOW, 1000);
@@ -64,37 +66,40 @@
         wait_credits();
       end
 
-      // sources 0, 1 and 63 at their quota in the queue of Q, and one request of each traffic source fills the rest
-      // of that queue and the queue of home 7
+      // sources 0, 1 and 63 at their quota in the queue of Q, and the traffic sources in turn fill the rest of that
+      // queue and the queue of home 7
       for (int i = 0; i < 8; i++) begin
         send_expect(0, home_q, EXPECT_ADMITTED, 0, serial);
         send_expect(1, home_q, EXPECT_ADMITTED, 0, serial);
         send_expect(63, home_q, EXPECT_ADMITTED, 0, serial);
       end
-      for (int source = 2; source < 42; source++)
-        send_expect(source, source < 34 ? 7 : home_q, EXPECT_ADMITTED, 0, serial);
+      for (int i = 0; i < 2 * depth - 24; i++)
+        send_expect(2 + i % 61, i < depth ? 7 : home_q, EXPECT_ADMITTED, 0, serial);
       while (link.pending.size() > 0)
         step();
       step(20);
+      if (cause_from_state(2, home_q) != CAUSE_QUEUE_FULL)
+        report_error($sformatf("pick across sweeps round %0d: the state gives no full queue at home %0d", round,
+                               home_q));
 
       // first rejections in age order, then source 1 starves at home 7
-      send_expect(0, 0, CAUSE_SOURCE_QUOTA, 0, serial);
+      send_case(0, 0, CAUSE_SOURCE_QUOTA, 0, serial, "pick across sweeps: source 0 rejected");
       wait_outcome(serial, "pick across sweeps: source 0 rejected");
       step(1 + $urandom % 8);
-      send_expect(1, 7, CAUSE_SOURCE_QUOTA, 0, serial);
+      send_case(1, 7, CAUSE_SOURCE_QUOTA, 0, serial, "pick across sweeps: source 1 rejected");
       wait_outcome(serial, "pick across sweeps: source 1 rejected");
       step(1 + $urandom % 8);
-      send_expect(63, 0, CAUSE_SOURCE_QUOTA, 0, serial);
+      send_case(63, 0, CAUSE_SOURCE_QUOTA, 0, serial, "pick across sweeps: source 63 rejected");
       wait_outcome(serial, "pick across sweeps: source 63 rejected");
       step(1 + $urandom % 8);
-      send_expect(1, 7, CAUSE_SOURCE_QUOTA, 0, serial);
+      send_case(1, 7, CAUSE_SOURCE_QUOTA, 0, serial, "pick across sweeps: source 1 starving");
       wait_outcome(serial, "pick across sweeps: source 1 starving");
       delay = 200 + $urandom % 64;
       step(delay);
 
       // sources 0 and 63 starve at home 0 as home 7 frees its queue
-      send_expect(0, 0, CAUSE_SOURCE_QUOTA, 0, starving);
-      send_expect(63, 0, CAUSE_SOURCE_QUOTA, 0, serial);
+      send_case(0, 0, CAUSE_SOURCE_QUOTA, 0, starving, "pick across sweeps: source 0 starving");
+      send_case(63, 0, CAUSE_SOURCE_QUOTA, 0, serial, "pick across sweeps: source 63 starving");
       homes[7].grant(RESPONSE_SLOTS, 0);
 
       // a request in every cycle, with a probe of source 0 about every 18 cycles and every other one past the bound
@@ -166,6 +171,7 @@
       while (link.pending.size() > 0)
         step();
       step(20);
+      check_rejects_seen(what);
     end
     $display("pick across sweeps: %0d rounds, %0d over %0d cycles, longest wait %0d cycles", rounds, over,
              RESERVATION_BOUND, longest);

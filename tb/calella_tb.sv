@@ -581,6 +581,17 @@ module calella_tb;
     send_expect(source, home, cause, reserved, serial);
   endtask
 
+  // requests expected to be rejected that are still open, which a home without credits would otherwise hide
+  function automatic void check_rejects_seen(string what);
+    foreach (scoreboard.requests[serial])
+      if (scoreboard.requests[serial].state == REQUEST_SENT && scoreboard.requests[serial].expected_cause > 0 &&
+          now - scoreboard.requests[serial].sent_cycle > 16) begin
+        report_error($sformatf("%s: request %0d, expected rejected with cause %0d, has no reject record", what, serial,
+                               scoreboard.requests[serial].expected_cause));
+        break;
+      end
+  endfunction
+
   function automatic void clear_reservations();
     foreach (reservations_held[h])
       reservations_held[h] = 0;

@@ -2267,6 +2267,9 @@
     longint taken[int];
     int longest;
     int over;
+    int depth;
+    int first_traffic;
+    int traffic_sources;
     rounds = 160;
     name = '{"commit across homes", "drop across homes"};
     watchdog_cycles = now + 2000 * 2 * rounds + 30000;
@@ -2321,6 +2324,7 @@
         homes[home_q].hold_responses = 1;
         if (round == 0 && drop == 0) begin
           bring_up();
+          depth = queue_depth(registers.entries);
           configure(REG_SOURCE_QUOTA, 8);
           configure(REG_STARVE_THRESHOLD, 2);
           configure(REG_INFLIGHT_WINDOW, 4000);
@@ -2330,28 +2334,32 @@
           wait_credits();
         end
 
-        // source 0 at its quota, the queues of P and Q full
+        // source 0 at its quota, the queues of P and Q full, eight requests a source
         for (int i = 0; i < 8; i++)
           send_expect(0, home_b, EXPECT_ADMITTED, 0, serial);
-        for (int source = 2; source < 10; source++)
-          for (int i = 0; i < 8; i++)
-            send_expect(source, source < 6 ? home_p : home_q, EXPECT_ADMITTED, 0, serial);
+        for (int i = 0; i < 2 * depth; i++)
+          send_expect(2 + i / 8, i < depth ? home_p : home_q, EXPECT_ADMITTED, 0, serial);
         while (link.pending.size() > 0)
           step();
         step(20);
+        first_traffic = 2 + (2 * depth + 7) / 8;
+        traffic_sources = SOURCES - first_traffic;
+        if (cause_from_state(first_traffic, home_q) != CAUSE_QUEUE_FULL)
+          report_error($sformatf("%s round %0d: the state gives no full queue at home %0d", name[drop], round,
+                                 home_q));
 
         // source 0 rejected, source 1 starved, then source 0 starved
         first_gap = 3 + $urandom % 18;
         second_gap = 150 + $urandom % 251;
         grant_delay = $urandom % 241;
-        send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
+        send_case(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial, {name[drop], ": source 0 rejected"});
         wait_outcome(serial, {name[drop], ": source 0 rejected"});
         step(first_gap);
-        send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
-        send_expect(1, home_p, CAUSE_QUEUE_FULL, 0, serial);
+        send_case(1, home_p, CAUSE_QUEUE_FULL, 0, serial, {name[drop], ": source 1 rejected"});
+        send_case(1, home_p, CAUSE_QUEUE_FULL, 0, serial, {name[drop], ": source 1 starving"});
         wait_outcome(serial, {name[drop], ": source 1 starving"});
         step(second_gap);
-        send_expect(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial);
+        send_case(0, home_a, CAUSE_SOURCE_QUOTA, 0, serial, {name[drop], ": source 0 starving"});
         wait_outcome(serial, {name[drop], ": source 0 starving"});
         start = now;
 
@@ -2374,13 +2382,13 @@
               next_probe += 10 + $urandom % 5;
             end else begin
               int pair;
-              pair = sent - 54;
-              if (sent < 54)
-                send_expect(10 + sent, home_q, CAUSE_QUEUE_FULL, 0, serial);
+              pair = sent - traffic_sources;
+              if (sent < traffic_sources)
+                send_expect(first_traffic + sent, home_q, CAUSE_QUEUE_FULL, 0, serial);
               else if (pair % 2 == 0)
-                send_expect(10 + (pair / 2) % 54, home_d, EXPECT_ADMITTED, 0, serial);
+                send_expect(first_traffic + (pair / 2) % traffic_sources, home_d, EXPECT_ADMITTED, 0, serial);
               else
-                send_expect(10 + (pair / 2) % 54, home_q, CAUSE_QUEUE_FULL, 0, serial);
+                send_expect(first_traffic + (pair / 2) % traffic_sources, home_q, CAUSE_QUEUE_FULL, 0, serial);
               sent++;
             end
             issued++;
@@ -2432,6 +2440,7 @@
         while (link.pending.size() > 0)
           step();
         step(20);
+        check_rejects_seen(what);
       end
       $display("%s: %0d rounds, %0d over %0d cycles, longest wait %0d cycles", name[drop], rounds, over,
                RESERVATION_BOUND, longest);
