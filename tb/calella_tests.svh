@@ -1500,10 +1500,12 @@
       report_error($sformatf("%s: %0d requests of the starved source admitted, 1 expected on its reservation", what,
                              admitted));
     foreach (burst[i])
-      if (i != first && scoreboard.followed_cause[burst[i]] != (i < first ? cause : later_cause))
+      if (i != first && scoreboard.followed_cause[burst[i]] != (i < first ? cause : later_cause)) begin
+        string side;
+        side = i < first ? "before" : "after";
         report_error($sformatf("%s: request %0d, %s the admitted one, rejected with cause %0d, expected %0d", what,
-                               burst[i], i < first ? "before" : "after", scoreboard.followed_cause[burst[i]],
-                               i < first ? cause : later_cause));
+                               burst[i], side, scoreboard.followed_cause[burst[i]], i < first ? cause : later_cause));
+      end
   endtask
 
   // A waiting entry, two reserved requests, a retry and a new request of home 7 wait behind full response slots, and
