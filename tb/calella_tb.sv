@@ -700,6 +700,8 @@ module calella_tb;
         test_saturation_race();
         next_test();
         test_starved_order();
+        next_test();
+        test_round_credits();
       end
       "capacity": begin
         test_capacity(0);
@@ -717,6 +719,7 @@ module calella_tb;
       "reservation_use": test_reservation_use();
       "commit_across_homes": test_commit_across_homes();
       "pick_across_sweeps": test_pick_across_sweeps();
+      "round_credits": test_round_credits();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
