@@ -202,6 +202,9 @@
     int quick;
     rounds = 96;
     void'($value$plusargs("credit_rounds=%d", rounds));
+
+    // draws that do not depend on the tests before
+    void'($urandom(seed));
     watchdog_cycles = now + 1500 * rounds + 20000;
     strict_rounds = 0;
     strict_misses = 0;
@@ -250,10 +253,7 @@
         pair[0] = $urandom % 7;
         pair[1] = pair[0] + 1 + $urandom % (7 - pair[0]);
       end
-      // the retries of two homes of one lane are taken a cycle apart, so a round may see one credit taken and the
-      // other still free and pick the younger source. that pick can stand for two rounds and commit when its credit
-      // returns, so at such a pair the order is checked only when the credits return after the pick has lapsed.
-      strict = (older_first || offset == 0) && ((pair[0] < 4) != (pair[1] < 4) || extra >= 16);
+      strict = older_first || offset == 0;
       home[0] = older_low ? pair[0] : pair[1];
       home[1] = older_low ? pair[1] : pair[0];
       source[0] = $urandom % SOURCES;
