@@ -457,7 +457,7 @@
 
     // a reservation admits past a source quota and a full queue
     send_expect(10, 7, EXPECT_ADMITTED, 0, serial);
-    configure(REG_SOURCE_QUOTA, 32);
+    configure(REG_SOURCE_QUOTA, queue_depth(registers.entries));
     for (int i = 0; i < queue_depth(registers.entries) - 1; i++)
       send_expect(20, 3, EXPECT_ADMITTED, 0, serial);
     while (link.pending.size() > 0)
