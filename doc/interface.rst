@@ -300,7 +300,8 @@ checks are made in this order, against the state after every earlier request has
    * - 2
      - the source already holds ``SOURCE_QUOTA`` entries
    * - 3
-     - the home already holds ``HOME_QUOTA`` entries (values above 64 act as 64)
+     - the home already holds ``HOME_QUOTA`` entries (values above 64 act as 64), not counting entries held by
+       reservations
    * - 4
      - the home's new-request queue is full, counting slots held by reservations
    * - 5

@@ -802,8 +802,11 @@ logic are caught, and two more are proved equivalent. With the testbench of comm
 the control mutant that freezes one home's offer stamp. With the testbench of commit 097c72c on the RTL of commit
 5a58f60 (run r27's sign-off), 26 of 30 and all 20 are caught. The testbench of commit e2168af left one control
 mutant of the new RTL alive, ``sweep_last`` dropped from the home scan's restart, and the pick-across-sweeps case of
-the ``capacity`` run catches it by at most 26 cycles past the 400-cycle bound. The survivors are listed here because
-no test against the interface can catch them.
+the ``capacity`` run catches it by at most 26 cycles past the 400-cycle bound. With the testbenches of commits fcdfd20
+and 73dcfbd on the same RTL, 26 of 30 and all 20 are caught, with the same four survivors. The round-credits case
+of the ``starvation`` run also catches two faults of the home scan made by hand, which the drawn mutants do not
+include: a round that reads the reserved credits in every cycle, and one that takes them in its first cycle instead
+of the cycle before. The survivors are listed here because no test against the interface can catch them.
 
 .. list-table::
    :header-rows: 1

@@ -110,11 +110,31 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
 - The rates figures have no margin: one dispatch a cycle is the ceiling, and the testbench's homes retry exactly one
   dispatch in four. The figures are rounded, so up to 4 lost dispatches or accepts in the 8,000 measured cycles would
   still read 1000 and 750.
-- The `capacity` run fails at 512 entries with 4 errors (cause 3 where it expects 4 or 5), on the RTL before and after
-  commit 67193cc. At 512 entries a home's 16 response slots and 48 queue places make exactly the home quota of 64, so
-  cause 3 comes first, and the run's expectations hold only at 384 entries, where the bench builds the block.
+- The bench's sign-off builds the block at 384 entries only. `make bench-512` builds it at 512 and runs the twelve
+  runs at their sign-off plusargs; it is in neither the sign-off nor CI. With the testbench of commit 73dcfbd all
+  twelve pass at 512 entries. At 512 entries a home's 16 response slots and 48 queue places make exactly
+  the home quota of 64, so the full-queue cases leave one slot unused, in the last-place case of the `capacity` run a
+  source quota of one stops the burst's later request with cause 2 where a full queue does with cause 4 at 384 entries,
+  and cause 5 there is reached only through home 4.
 - The reservation-use case of the `reservation` run catches the second reservation of R24 (design review) at one delay
-  in each of two phases, and no run frees two homes' reserved credits within one round of the home scan.
+  in each of two phases.
+- The escalation unit can give a reservation to a younger source a few cycles after an older source at another home
+  became eligible. A round of the home scan judges the reserved credits as they stood before it began, and its pick
+  stands until it commits or the next round replaces it, so a pick made while the older source's credit was taken
+  commits once its own credit returns, even if the older source's credit came back first. The round-credits case of
+  the `starvation` run checks this order at the ports. It passes at the run's seed, but run alone
+  (`+test=round_credits`) it fails on the RTL of commit 5a58f60 at seeds 2 and 13 of 1 to 16, each with one
+  reservation that went to the younger source 2 and 3 cycles after the older one's credit returned, at homes 5 and 7
+  and at homes 6 and 7. The Interface page's rule that the oldest eligible starved source is picked is therefore met
+  only up to one round of the scan. When the younger source's credit returns first, the case checks only the
+  400-cycle bound.
+- Which side takes the last entry or queue place in the two contention cases of the `contention` run depends on
+  whether escalation holds a pick in that cycle (the Interface page, Where requests meet), which the ports do not
+  show. The run's timing before those cases is therefore kept as it is, and its seed does not change its cycle count.
+  At 384 entries the order check of home quota ahead of a full queue runs only in the `capacity` run.
+- The capacity cases derive their expected causes from the bench's own state through the reference model's admission
+  order, so a fault that the model shares would go unseen. Only the commit-across-homes and pick-across-sweeps cases
+  check that a request expected to be rejected has its reject record before the core reset that ends the round.
 - A handshake can complete at the edge at which a reset takes effect: `link_req_ready`, `axi_awready`, `axi_wready`
   and `axi_arready` are flops that stay high through the cycle in which the synchronized reset is already low, and the
   logic behind them is reset at that edge and keeps nothing of the transfer. The Interface page says that a transfer
@@ -141,6 +161,7 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) and the four-state reset check, beside the flow through global placement with its checks (`scripts/check_gplace`, the early sign-off run and the floorplan check on `gplace.odb`) |
 | `make check-gplace-cases` | `scripts/check_gplace` against its bad inputs in `tests/cases/check_gplace/` |
 | `make bench` | the testbench through `signoff run --only design,bench` |
+| `make bench-512` | every run of the bench with the top built at 512 entries, each failing on an error, a missing summary or a non-zero exit (about 20 minutes, not in CI) |
 | `make rates` | the workload at 384 and 512 entries, each failing below the dispatch or accept goal (`scripts/check_rates`) |
 | `make rates-cases` | `scripts/check_rates` against its bad logs in `tests/cases/rates/` (in CI) |
 | `make model` | both Murphi models and their broken variants (outside CI, about 5 minutes) |
