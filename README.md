@@ -111,8 +111,8 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   dispatch in four. The figures are rounded, so up to 4 lost dispatches or accepts in the 8,000 measured cycles would
   still read 1000 and 750.
 - The bench's sign-off builds the block at 384 entries only. `make bench-512` builds it at 512 and runs the twelve
-  runs at their sign-off plusargs; it is in neither the sign-off nor CI. With the testbench of commit 73dcfbd all
-  twelve pass at 512 entries. At 512 entries a home's 16 response slots and 48 queue places make exactly
+  runs at their sign-off plusargs; it is in neither the sign-off nor CI. At commit 73dcfbd all twelve passed at 512
+  entries (`make bench-512`, 18.5 minutes). At 512 entries a home's 16 response slots and 48 queue places make exactly
   the home quota of 64, so the full-queue cases leave one slot unused, in the last-place case of the `capacity` run a
   source quota of one stops the burst's later request with cause 2 where a full queue does with cause 4 at 384 entries,
   and cause 5 there is reached only through home 4.
@@ -127,7 +127,8 @@ Open and not in `signoff/pending`, since no check of the sign-off or of the proj
   reservation that went to the younger source 2 and 3 cycles after the older one's credit returned, at homes 5 and 7
   and at homes 6 and 7. The Interface page's rule that the oldest eligible starved source is picked is therefore met
   only up to one round of the scan. When the younger source's credit returns first, the case checks only the
-  400-cycle bound.
+  400-cycle bound. It probes both sources every four cycles, so it cannot order two reservations made closer together
+  than that, and whether a round would catch a fault of the scan depends on its drawn timing.
 - Which side takes the last entry or queue place in the two contention cases of the `contention` run depends on
   whether escalation holds a pick in that cycle (the Interface page, Where requests meet), which the ports do not
   show. The run's timing before those cases is therefore kept as it is, and its seed does not change its cycle count.
