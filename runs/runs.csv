@@ -116,3 +116,4 @@ r27,6aa7006,eco_vt,384,,22397,,,238.95x159.30,,2.5,,4.3,,0,first pass: no net sp
 r27,c0928e0,eco_split,384,,22397,,,238.95x159.30,,,,,,0,_102695_ AND3x1 to AND3x4; BUFx6f after _102614_; 6 nets routed again; no marker
 r27,c0928e0,eco_vt,384,,22397,,,238.95x159.30,,2.5,,4.3,,0,6 swaps to SL; setup +2.5 ps; no pin over; hold +4.3 ps at FF
 r27,c0928e0,signoff,384,134588,22397,,19534.3,238.95x159.30,,2.5,0,4.3,0,0,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (27 passed); setup +2.5 ps; hold +4.3 ps; IR 1.66 / 1.52 %; power 94.6 mW; clock_slew PASS 42.0 ps; clock_layers 1478 pieces (runs/r27.rst)
+r28,fcdfd20,eco_vt,384,,22397,,,238.95x159.30,,2.5,,4.3,,0,make final views from synthesis on a new machine; every stage figure as r27; sign-off not finished (runs/r28.rst)

@@ -56,7 +56,7 @@ column is the sign-off of the RTL of commit 67193cc (`runs/r25.rst`, `runs/r26.r
 | outline | 1.5:1 at 52 % starting utilization; die at most 39,105 um2 | core 238.95 x 159.30 um, kept from RTL freeze (52.1 % at floorplan); die 242.19 x 161.46 um, 39,104 um2 | same (51.9 %) | `die_area_um2` in the sign-off of r27 |
 | scan | 8 chains, with clock gating | 8 chains of 2,792 to 2,808 flops, 899 clock gates, ordered by leaf net after the tree; shift passes on the final netlist | 8 chains of 2,790 to 2,808 flops | `scripts/scan_flush` on r27's final database |
 | size | about 50,000 cells (estimate) | 105,118 cells, 22,397 flops after synthesis | 104,100 cells, 22,385 flops | `synth_cells` in the sign-off of r27 |
-| CI time | about 20 minutes | 2,329 s (38.8 minutes) in a clean clone of commit 4c6a83a here with an empty HOME, 2,131 s of it synthesis to global placement; CI's run of commit b193b21 took 2,167 s | 1,225 s in CI's run of commit 8a4b490 | see below |
+| CI time | about 20 minutes | 2,239 s (37.3 minutes) in a clean clone of commit 334926e here with an empty HOME, beside the last stages of run r28; 2,329 s in one of commit 4c6a83a, 2,131 s of it synthesis to global placement; CI's run of commit b193b21 took 2,167 s | 1,225 s in CI's run of commit 8a4b490 | see below |
 
 The size is more than twice the plan's estimate although the tracker is built at its smallest accepted size, 384
 entries. The per-entry source, tag and free-list state and the per-home new-request queues, which must hold every
@@ -98,8 +98,8 @@ Open, in `signoff/pending`:
 
 Open and not in `signoff/pending`, since no check of the sign-off or of the project fails on them:
 
-- CI takes longer than about 20 minutes: CI's run of commit b193b21 took 2,167 s, and a clean clone of commit 4c6a83a
-  took 2,329 s here. Most of it is synthesis and timing-driven global placement. A
+- CI takes longer than about 20 minutes: CI's run of commit b193b21 took 2,167 s, and clean clones of commits 4c6a83a and
+  334926e took 2,329 s and 2,239 s here. Most of it is synthesis and timing-driven global placement. A
   placement without the timing-driven iterations takes under a minute but starts the placement stage's repair 734 ps
   further from closure (`runs/r20.rst`).
 - Tree-stage hold buffers are 2.7 % of the instances in r27 (2.8 % in r25, 2.7 % in r15) against about 2 %.
@@ -185,7 +185,8 @@ Icarus Verilog, KLayout and, for the protocol models only, rumur. Paths to the k
 | `make corner-timing STAGE=cts` | setup and hold of a stage's database with one corner loaded at a time (SS, then FF), the worst port slack of each interface and the worst 100 setup endpoints by path class |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and then runs `make ci`; CI's machine runs it with
-`THREADS=8`. A clean clone of commit 4c6a83a with an empty HOME passed here in 2,329 s: the function lane
+`THREADS=8`. A clean clone of commit 334926e with an empty HOME passed here in 2,239 s, while run r28's ECO,
+fill and view stages ran beside it. A clean clone of commit 4c6a83a with an empty HOME passed here in 2,329 s: the function lane
 took 625 s, the flow lane 2,131 s to global placement (30 minutes of it global placement), then 194 s for its checks. The function checks run beside the flow, which stops after global placement, on the cores that the flow
 leaves free, and the three checks of the placed database then run side by side, the early sign-off run with its twelve
 sessions at once. A clean clone of commit aa53cde with an empty HOME passed here in 1,338 s, with other runs sharing
